@@ -1,0 +1,471 @@
+datong-dfb specification
+========================
+
+datong-dfb is the adaptive Doppler filter bank of a two-beam airport
+surveillance radar. It takes slow-time vectors from the corner-turn
+controller, applies eight adaptive 8-tap filters to every range cell and
+sends the results to the CFAR block. While one CPI is filtered, the block
+estimates each clutter region's covariance from every fourth range cell,
+and a floating-point solver turns the previous CPI's estimates into new
+weights. It is one flat block in sky130hd, closed at 75 MHz at the
+end-of-life grade of the statement of work (section 3).
+
+This document is the specification. What is visible at the ports and
+registers is given in the interface specification (doc/interface.rst),
+which a testbench can be written from. The review findings and the tests
+that cover them are in the design review table.
+
+Data flow
+---------
+
+Data moves west to east. Samples enter on the west edge, the lanes sit in
+the middle of the block and filter outputs leave on the east edge. The
+solver sits between the covariance memories and the weight memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - clock
+   * - ingest
+     - stream input registers, two-beat buffer, beat, cell and beam
+       counters, region lookup, start-of-CPI handling
+     - clk
+   * - lane sequencer
+     - weight addresses, filter order, active set latched per cell
+     - clk
+   * - lanes (L copies)
+     - complex 16 x 16 multiply of the conjugate weight by the sample,
+       36-bit accumulators
+     - clk
+   * - output queue
+     - rounding, saturation, serialization onto the filter output port
+     - clk
+   * - covariance estimator
+     - two training-cell buffers, 36 complex products, read-modify-write
+       into the accumulating bank
+     - clk
+   * - solver
+     - FP32 fused multiply-add, reciprocal square root seed, register
+       file, microsequencer, integer-to-float and float-to-fixed
+       converters
+     - clk
+   * - CPI control
+     - weight-set and bank swap, solver start, reset-time weight load,
+       configuration apply
+     - clk
+   * - ring station
+     - register ring station, configuration shadow and status registers
+     - ring_clk
+   * - crossings
+     - request/acknowledge handshakes for configuration and status
+     - both
+
+Lane count
+----------
+
+A range cell is eight beats, one complex sample each. Filter f of a cell
+gives
+
+.. math::
+
+   y_f = \sum_{t=0}^{7} \overline{w_f[t]}\, x[t]
+
+so a target at Doppler bin f with the unit-gain DFT weights gives the
+target's amplitude. The lanes work tap-major: when sample t arrives, each
+lane spends 8/L cycles applying tap t of each of its 8/L filters, so a
+cell takes 64/L cycles and the block accepts one beat every 8/L cycles.
+
+We build L = 2 (32 cycles a cell). One lane is too slow: 2 x 8,192 cells
+at 64 cycles is 1,048,576 cycles against the 600,000 of the shortest CPI.
+Two lanes need 524,288, which leaves 75,712 cycles (12.6%) for the
+start-of-CPI wait. The RTL parameter LANES also builds 4 lanes; the cell
+counts of both are recorded in the runs table, and L = 2 came nearer the
+statement of work's 37,000 placed cells.
+
+At L = 2, in the four cycles c = 0..3 of a sample, lane l reads port l of
+the filters 0-3 macro in cycles 0 and 1 and of the filters 4-7 macro in
+cycles 2 and 3. Lane l therefore serves filters 2l, 2l+1, 4+2l and 5+2l,
+in that order, with one accumulator pair (I and Q) for each.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - sample
+     - I in stream_data[31:16], Q in [15:0], 16-bit two's complement
+   * - weight
+     - complex, I in bits 31:16 and Q in 15:0 of a weight word, each
+       Q4.12 (range -8 to 8 - 2^-12)
+   * - lane accumulator
+     - 36-bit two's complement, I and Q
+   * - filter output
+     - 24-bit two's complement, 1 LSB = 1/4 of a sample LSB
+   * - covariance entry
+     - 32-bit two's complement, real and imaginary, saturating
+   * - solver values
+     - IEEE 754 binary32 (FP32), with the rules below
+
+Filter output
+~~~~~~~~~~~~~
+
+With ``(wi, wq)`` a weight and ``(xi, xq)`` a sample, the lane adds per
+tap
+
+.. code-block:: text
+
+   pi = wi*xi + wq*xq          conj(w) * x, real part
+   pq = wi*xq - wq*xi          imaginary part
+
+Each product is exact (32 bits) and the 8-tap sums are exact in 36 bits.
+The output queue forms ``(acc + 512) >>> 10`` (round half up) and
+saturates it to [-2^23, 2^23 - 1]. With the reset weights a full-scale
+tone of amplitude A gives 4A.
+
+Covariance products
+~~~~~~~~~~~~~~~~~~~
+
+The covariance of a region is R = sum over its training cells of x x^H.
+Entry (i, j), for 0 <= i <= j <= 7, takes the product
+``x[i] * conj(x[j])``:
+
+.. code-block:: text
+
+   pr = xi[i]*xi[j] + xq[i]*xq[j]
+   pj = xq[i]*xi[j] - xi[i]*xq[j]
+
+Both sums are exact in 33 bits. Each is rounded to 22 bits as
+``(p + 1024) >>> 11`` and added to the 32-bit accumulator with saturation
+to [-2^31, 2^31 - 1]. A saturation sets the sticky status bit
+``acc_sat``. The first training cell of a region in a CPI writes its
+rounded products without adding, so a bank is never cleared.
+
+Entries are numbered row by row over the upper triangle:
+``e(i, j) = 8i - i(i-1)/2 + (j - i)``, from 0 for (0, 0) to 35 for
+(7, 7). The covariance address is ``region * 36 + e``, where region is
+``beam * 6 + clutter region`` (0 to 11). The real half is in the first
+macro of a bank (cov0 or cov2) and the imaginary half in the second (cov1
+or cov3). Words 432 to 511 are not used.
+
+FP32 rules
+~~~~~~~~~~
+
+Every solver operation is one of the following, and the solver's result
+is defined by the exact sequence given under Solver.
+
+* ``fma(a, b, c)`` is a*b + c computed exactly and rounded once to
+  nearest, ties to even. Either product operand may be negated by the
+  instruction.
+* Subnormal operands are taken as zero with their sign. A result whose
+  rounded magnitude is below 2^-126 is flushed to zero with its sign.
+* A result beyond the largest finite value becomes infinity of its sign.
+* Any NaN operand, infinity times zero, or the sum of opposite
+  infinities gives the quiet NaN 0x7FC00000.
+* An exact zero result is +0, except that a zero product plus a zero
+  addend that are both -0 gives -0.
+* ``itof(n)`` converts a 32-bit signed integer, rounding to nearest even.
+* ``ftox(v)`` is ``round_to_nearest_even(v * 4096)`` saturated to
+  [-32768, 32767]. NaN gives 0. A saturation, or NaN, sets the sticky
+  status bit ``weight_sat``.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(d)`` is defined for a positive normal d = 1.m x 2^e. With
+``k = floor(e / 2)`` and ``p = e - 2k``, the seed table index is
+``32p + m[22:18]`` and the table holds
+
+.. code-block:: text
+
+   T[32p + u] = min(255, floor(256 / sqrt((1 + (u + 0.5)/32) * 2^p) + 0.5))
+
+for u = 0..31. The seed is ``y0 = T/256 * 2^-k``, an FP32 number with
+biased exponent ``126 - k`` and fraction bits 22:16 equal to T[6:0]. Two
+Newton steps follow:
+
+.. code-block:: text
+
+   h = fma(d, 0.5, +0)
+   repeat twice:
+       t = fma(y, y, +0)
+       u = fma(-h, t, 1.5)
+       y = fma(y, u, +0)
+
+Solver
+------
+
+The solver serves one covariance bank after each CPI start, region 0 to
+region 11 in order. For each region it reads the 36 entries of both
+halves, converts them with ``itof`` and works on the Hermitian matrix A,
+whose upper triangle holds the entries as read:
+``A[i][j] = (re(i,j), im(i,j))`` and ``A[j][i] = (re(i,j), -im(i,j))``
+for i <= j. The factor L has zero above its diagonal. ``r[j]`` is the
+reciprocal of its diagonal. s_f is the steering vector of filter f,
+``s_f[t] = exp(+j 2 pi f t / 8)``, whose parts are 0, +1, -1 or
++-0x3F3504F3 (0.70710677). A sum over k runs in increasing k, and within
+one step the operations run in the order written.
+
+A region whose trained flag is clear in that bank (no training cell in
+the closed CPI) is not solved. It gets the unit-gain DFT weights below,
+and so does a region whose check fails. A failed check also sets the
+sticky status bit ``solve_fail``.
+
+.. code-block:: text
+
+   # diagonal loading
+   sum = +0
+   for i in 0..7:   sum = fma(A[i][i].re, 1.0, sum)
+   mean = fma(sum, 0.125, +0)
+   load = fma(LOAD_FACTOR, mean, LOAD_FLOOR)
+   for i in 0..7:   A[i][i].re = fma(A[i][i].re, 1.0, load)
+
+   # Cholesky factorization
+   for j in 0..7:
+       d = A[j][j].re
+       for k in 0..j-1:
+           d = fma(-L[j][k].re, L[j][k].re, d)
+           d = fma(-L[j][k].im, L[j][k].im, d)
+       check d is positive and finite
+       r[j] = rsqrt(d)
+       for i in j+1..7:
+           cr = A[i][j].re ; ci = A[i][j].im
+           for k in 0..j-1:              # c -= L[i][k] * conj(L[j][k])
+               a = L[i][k] ; b = L[j][k]
+               cr = fma(-a.re, b.re, cr)
+               cr = fma(-a.im, b.im, cr)
+               ci = fma(-a.im, b.re, ci)
+               ci = fma(a.re, b.im, ci)
+           L[i][j] = (fma(cr, r[j], +0), fma(ci, r[j], +0))
+
+   # for each filter f = 0..7: forward, back, gain, scale
+   for i in 0..7:                        # L y = s_f
+       cr = s_f[i].re ; ci = s_f[i].im
+       for k in 0..i-1:                  # c -= L[i][k] * y[k]
+           a = L[i][k] ; b = y[k]
+           cr = fma(-a.re, b.re, cr)
+           cr = fma(a.im, b.im, cr)
+           ci = fma(-a.re, b.im, ci)
+           ci = fma(-a.im, b.re, ci)
+       y[i] = (fma(cr, r[i], +0), fma(ci, r[i], +0))
+   for i in 7 down to 0:                 # L^H z = y
+       cr = y[i].re ; ci = y[i].im
+       for k in i+1..7:                  # c -= conj(L[k][i]) * z[k]
+           a = L[k][i] ; b = z[k]
+           cr = fma(-a.re, b.re, cr)
+           cr = fma(-a.im, b.im, cr)
+           ci = fma(-a.re, b.im, ci)
+           ci = fma(a.im, b.re, ci)
+       z[i] = (fma(cr, r[i], +0), fma(ci, r[i], +0))
+   g = +0
+   for i in 0..7:
+       g = fma(s_f[i].re, z[i].re, g)
+       g = fma(s_f[i].im, z[i].im, g)
+   check g is positive and finite
+   q = rsqrt(g)
+   inv = fma(q, q, +0)
+   for t in 0..7:
+       w_f[t] = (ftox(fma(z[t].re, inv, +0)), ftox(fma(z[t].im, inv, +0)))
+
+The result is w_f = R^-1 s_f / (s_f^H R^-1 s_f), so w_f^H s_f = 1. The
+operations of different filters, and of independent sums within a step,
+may be interleaved in any order, since that changes no rounding. The
+microsequencer interleaves the eight filters, so the FMA pipeline (six
+stages) is full through the solve phase. The factorization has about 700
+operations and the eight solves 2,300, which with the dependency waits of
+the factorization come to under 4,000 cycles a region against the
+statement of work's 6,144 (section 5).
+
+The unit-gain DFT weight of filter f, tap t, is
+``round(512 cos(2 pi f t/8))`` and ``round(512 sin(2 pi f t/8))``
+(512, 362, 0 and their negatives).
+
+Weights are written to the shadow set at ``region * 32 + (f mod 4) * 8 + t``
+in the macro of filters f div 4 (weight0 or weight1 for set A, weight2
+or weight3 for set B), I in bits 31:16.
+
+CPI sequencing
+--------------
+
+stream_sof marks the first beat of a CPI. Cells of beam 0 come first,
+then those of beam 1. N (1 to 8,192) cells per beam and the five region
+boundaries of each beam come from the applied configuration. A cell with
+range index x in beam b is in clutter region ``#{k : x >= B[b][k]}`` (0
+to 5, also when the boundaries are not in order). Cells with x mod 4 = 0
+train their region.
+
+* A sof beat restarts the beat, cell and beam counters. A partial cell in
+  flight at a sof is dropped with no filter outputs and no training, and
+  the sticky status bit ``sof_drop`` is set.
+* After a core reset, beats are accepted and discarded until the first
+  sof.
+* Cells beyond 2N in one CPI are accepted and discarded, and the sticky
+  bit ``overrun`` is set.
+* At a sof beat, the block holds stream_ready low until the solver has
+  finished its bank and the estimator has written every complete
+  training cell of the closing CPI. In one cycle it then applies a
+  committed configuration if one has arrived, swaps the weight sets and
+  the covariance banks, clears the trained flags of the bank that now
+  accumulates, starts the solver on the bank that closed, and accepts the
+  beat. Weights estimated in CPI n are solved during CPI n+1 and used
+  from CPI n+2.
+* The active weight set is latched with each cell, so a cell never mixes
+  sets.
+
+The wait at a sof is the solver's remaining time. A solve of all twelve
+regions is at most 12 x 4,000 cycles, well inside the 75,712 spare
+cycles of the shortest CPI at full size. With short test CPIs the stream
+stalls at the sof.
+
+After a core reset the CPI control writes the unit-gain DFT weights into
+both sets (384 words a macro, 384 cycles) and requests the whole
+configuration from the ring station. stream_ready stays low until both
+have finished. The first sof after a reset then swaps as usual. Both
+banks' trained flags are clear after a reset, so the first solve writes
+the DFT weights.
+
+Latency
+-------
+
+Latency is counted from the handshake of a cell's last beat to the
+handshake of its last filter output, with filt_ready held high. At L = 2
+the budget is 8 (buffer wait) + 4 (issue) + 6 (multiply and accumulate)
++ 2 (rounding and queue) + 8 (eight outputs) = 28 cycles against the
+statement of work's 48 (section 5).
+
+Register ring and crossings
+---------------------------
+
+The ring runs on ring_clk at 20 MHz. Each ring_clk cycle carries one
+frame in and one frame out, with one register stage through the station.
+The frame format and the registers are in the interface specification.
+
+Configuration is written into ring-side shadow registers and takes effect
+as one set. A write of COMMIT sends the whole set to the core by a
+four-phase request/acknowledge handshake with two-flop synchronizers.
+The set is copied into held registers, which have no reset, before the
+request rises, so a reset of either side never changes data that the
+other side may be sampling. The core takes the set into a pending copy on
+the synchronized request and applies it at its next CPI start. Status
+crosses back the same way, continuously.
+
+After a core reset the core raises a level request for the whole set, and
+the ring station answers it with a transfer. After a ring reset the
+shadow registers return to their reset values and a commit is raised, so
+the core applies the defaults at its next CPI start. The other domain
+keeps running in both cases. The ring station starts a transfer only when
+the synchronized acknowledge is low, so a handshake cut by a reset of
+either side completes or restarts cleanly.
+
+Resets
+------
+
+rst_n resets the core and ring_rst_n the ring station. Both assert
+asynchronously and release through a two-flop synchronizer of their own
+clock. Each must be held low for at least 8 ring_clk cycles (400 ns, 30
+clk cycles), which covers the two synchronizer stages of the other
+domain and the four phases of a handshake. While a reset is low the
+ports behind it accept nothing: stream_ready and filt_valid are low under
+rst_n, and ring frames are neither served nor forwarded under ring_rst_n
+(ring_out_valid is low).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - setup uncertainty
+   * - clk
+     - 13.333 ns (75 MHz)
+     - 40 ns (25 MHz)
+     - 0.4 ns
+   * - ring_clk
+     - 50 ns (20 MHz)
+     - 40 ns (25 MHz)
+     - 1.0 ns
+
+Hold uncertainty is 50 ps. The clocks are asynchronous in func. In shift
+both come from the tester at 25 MHz. Full scan uses eight balanced chains
+(scan_in[7:0] to scan_out[7:0], scan_en, test_mode). Clock gates are
+sky130_fd_sc_hd__sdlclkp cells behind a wrapper, with the test enable on
+scan_en. In test_mode the reset synchronizers are bypassed and the SRAM
+chip selects are held off.
+
+Timing grade
+------------
+
+At the slow corner (ss_100C_1v60, max RC) cell delays of data and clock
+carry 5% OCV and the 8% aging derate, 1.05 x 1.08 = 1.134 late and 0.95
+early. The SRAMs have typical views only, so they get 10% OCV and at the
+slow corner 1.10 x 1.08 = 1.188 late. Nets carry 5% both ways. The fast
+corner is ff_n40C_1v95 with min RC, the typical tt_025C_1v80. Maximum
+transition is 1.0 ns on data and 0.5 ns on clock nets. Every clock net
+above the last buffer level is routed on met3 and met4 at double width
+and spacing. The grade set-up script applies all of this from the
+installed kit when the flow and the SDC are run.
+
+The SRAM views give addr0, addr1 and wmask0 a 0.04 ns transition limit
+that no cell meets under load at the slow corner. Each such pin is
+driven by a register placed beside it, the SDC holds those pins to a
+limit of its own, and the flow's run-time copy of the view leaves the
+0.04 ns limit out so that repair can run. SRAM timing rests on a
+typical-only view and is an estimate.
+
+Floorplan
+---------
+
+Utilization counts standard cells with taps and macros over the core
+area. The core is 1.6:1 and sized for 46% from the placed standard-cell
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - eight 32x512 macros (683.1 x 416.54 um)
+     - 2.276 mm2
+   * - scratch 32x256 (479.78 x 397.5 um)
+     - 0.191 mm2
+   * - placed standard cells (predicted, with taps, scan, tree and
+       repair buffers)
+     - 0.62 mm2
+   * - core at 46%
+     - 6.72 mm2, 3,280 x 2,050 um
+
+The eight 32x512 macros stand in two rows of four, about 90 um apart. The
+north row holds cov0, cov1, weight0 and weight1 from west to east, the
+south row cov2, cov3, weight2 and weight3. A row of four is 4 x 683.1 +
+3 x 90 = 3,002 um wide. Each row's outer edge is about 150 um inside the
+core, which leaves strips for the port-1 pins, the ring station (north)
+and the clock entry (south). The band between the rows, about 2,050 - 2
+x 150 - 2 x 416.5 = 917 um high, holds the logic: ingest at the west
+edge, the estimator between the covariance macros, the solver and the
+scratch macro in the middle, the lanes between the weight macros and the
+output queue at the east edge.
+
+Weight macros turn port 0 (lane 0 and the solver) towards the band and
+covariance macros turn port 1 (the accumulator read) towards it. The
+other port's pins face the outer strip. Port-1 weight data goes round the
+macro's end through the gaps and must be captured within the half cycle.
+
+The power grid has followpins on met1, straps on met4 (vertical) and met5
+(horizontal). Each macro joins the grid by met5 straps over its met4
+rings. Static drop is at most 3% per rail with 8 mW for each SRAM, fed at
+the met5 strap ends on the west and east edges.
+
+The clock tree has a trunk from the south-edge clock pin up the centre
+gap into the band, a spine along the band from paralleled clkbuf_16 cells
+and ribs about every 300 um. Trunk, spine and ribs are on met3 and met4
+at double width and spacing. The skew limit is 0.6 ns read as the timer
+reports it (late launch against early capture), so each nanosecond of
+clock path below the last common buffer costs 0.18 ns of skew, and the
+unshared path is kept near 1.5 ns.

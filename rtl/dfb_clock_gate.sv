@@ -1,0 +1,16 @@
+// Clock gate: the kit's latch-based gate with a scan test enable.
+module dfb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule
