@@ -275,10 +275,11 @@ The result is w_f = R^-1 s_f / (s_f^H R^-1 s_f), so w_f^H s_f = 1. The
 operations of different filters, and of independent sums within a step,
 may be interleaved in any order, since that changes no rounding. The
 microsequencer interleaves the eight filters, so the FMA pipeline (six
-stages) is full through the solve phase. The factorization has about 700
-operations and the eight solves 2,300, which with the dependency waits of
-the factorization come to under 4,000 cycles a region against the
-statement of work's 6,144 (section 5).
+stages) is full through the solve phase. The factorization has about 410
+operations and the eight solves 2,300. With the dependency waits of the
+factorization a trained region takes 3,621 cycles from its first
+covariance read to its last weight write, against the statement of work's
+6,144 (section 5). An untrained region takes 64 cycles.
 
 The unit-gain DFT weight of filter f, tap t, is
 ``round(512 cos(2 pi f t/8))`` and ``round(512 sin(2 pi f t/8))``
@@ -317,12 +318,13 @@ train their region.
   sets.
 
 The wait at a sof is the solver's remaining time. A solve of all twelve
-regions is at most 12 x 4,000 cycles, well inside the 75,712 spare
+regions keeps the solver busy for 43,476 cycles, well inside the 75,712 spare
 cycles of the shortest CPI at full size. With short test CPIs the stream
 stalls at the sof.
 
-After a core reset the CPI control writes the unit-gain DFT weights into
-both sets (384 words a macro, 384 cycles) and requests the whole
+After a core reset the CPI control runs the solver's DFT load once for
+each set (768 weight words a set through one write port, about 1,600
+cycles for both) and requests the whole
 configuration from the ring station. stream_ready stays low until both
 have finished. The first sof after a reset then swaps as usual. Both
 banks' trained flags are clear after a reset, so the first solve writes
