@@ -145,7 +145,8 @@ Ports
      - scan chains
 
 All inputs are registered next to their pins and all outputs come from
-registers. A transfer on stream and on filt happens at a rising clk edge
+registers, except filt_ready, which drives the load enable of the output
+registers directly so that one output can leave every cycle. A transfer on stream and on filt happens at a rising clk edge
 where valid and ready are both high. filt_valid and the filt fields hold
 while filt_ready is low. stream_ready may fall and rise at any time; the
 sender keeps a beat offered until it is taken.
@@ -337,8 +338,9 @@ Requests that meet
      - applied at that sof if it has arrived when the sof is accepted,
        else at the next
    * - sof beat while the solver runs or training updates are queued
-     - stream_ready stays low until both finish; the beat is then
-       accepted and the swap happens in that cycle
+     - the sof beat, and at most two beats behind it, are taken into the
+       input buffer; stream_ready then stays low until both finish, and
+       the swap happens when the sof beat leaves the buffer
    * - solver weight write against a lane read
      - never meet: the solver writes only the shadow set and the swap
        waits for it

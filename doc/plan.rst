@@ -306,9 +306,11 @@ train their region.
   sof.
 * Cells beyond 2N in one CPI are accepted and discarded, and the sticky
   bit ``overrun`` is set.
-* At a sof beat, the block holds stream_ready low until the solver has
-  finished its bank and the estimator has written every complete
-  training cell of the closing CPI. In one cycle it then applies a
+* A sof beat waits at the head of the input buffer until the solver has
+  finished its bank, the estimator has written every complete training
+  cell of the closing CPI and the lanes have finished their weight reads.
+  The buffer fills behind it and stream_ready falls. In one cycle the
+  block then applies a
   committed configuration if one has arrived, swaps the weight sets and
   the covariance banks, clears the trained flags of the bank that now
   accumulates, starts the solver on the bank that closed, and accepts the
