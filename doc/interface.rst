@@ -193,7 +193,8 @@ stores data into the register (unwritable bits are ignored), and the
 frame leaves one ring_clk cycle later with done high and data set to the
 register's value after the write. A read leaves with done high and the
 register's value. Every other frame, valid or not, leaves one cycle later
-unchanged. While ring_rst_n is low, frames are dropped and ring_out_valid
+unchanged. While ring_rst_n is low, and for the two ring_clk cycles after
+it rises (the reset synchronizer), frames are dropped and ring_out_valid
 is low.
 
 .. list-table::
@@ -214,8 +215,10 @@ is low.
      - W, R
      - 0
      - write bit 0 to send the configuration set to the core, bit 1 to
-       clear the core's sticky status bits; reads give bit 0 high while
-       a transfer is waiting or in flight
+       mark the set as carrying a clear of the core's sticky status bits
+       (sent with the next transfer); reads give bit 0 high while a
+       transfer is waiting or in flight, which includes the transfer of
+       the defaults after a ring reset
    * - 0x02
      - CELLS
      - R/W
@@ -256,7 +259,8 @@ is low.
      - CPI_COUNT
      - R
      - 0
-     - bits 15:0: CPI starts since a core reset
+     - bits 15:0: CPI starts since a core reset, wrapping; a status
+       clear leaves it
 
 Other addresses read 0 and ignore writes. Unused bits read 0.
 
@@ -289,10 +293,12 @@ Other addresses read 0 and ignore writes. Unused bits read 0.
      - the core has loaded its reset weights and holds a configuration
    * - 7
      - solving
-     - the solver is working on a bank
+     - the solver is working on a bank, or on the reset-time weight load
 
-Sticky bits are cleared by a core reset and by a COMMIT write with bit 1
-set; the clear acts when the set reaches the core. STATUS, SOLVE_CYCLES
+Sticky bits are cleared by a core reset and by a set that carries the
+clear; the clear acts when the set reaches the core, and an event in that
+same cycle keeps its bit set. SOLVE_CYCLES reads 64 after a core reset,
+from the DFT regions of the reset load. STATUS, SOLVE_CYCLES
 and CPI_COUNT are copies sent from the core continuously, at most 20
 ring_clk cycles old.
 
@@ -309,8 +315,10 @@ Resets
      - 8 ring_clk cycles (400 ns)
      - clears the core: counters, pipelines, queue, solver, trained
        flags and status. The core then writes the DFT weights into both
-       sets and requests the configuration; stream_ready rises when both
-       are done, and beats are discarded until the first sof. The ring
+       sets and requests the configuration, which it applies on arrival
+       (STATUS.applied stays clear); stream_ready rises when both are
+       done, about 1,600 clk cycles after the reset ends, and beats are
+       discarded until the first sof. The ring
        station and its registers keep running.
    * - ring_rst_n
      - 8 ring_clk cycles (400 ns)
