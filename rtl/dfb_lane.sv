@@ -106,7 +106,9 @@ module dfb_lane #(
   assign high_sum_i = high_base_i + {{3{upper_i[14]}}, upper_i} + 18'(carry_i);
   assign high_sum_q = high_base_q + {{3{upper_q[14]}}, upper_q} + 18'(carry_q);
 
-  for (genvar filter = 0; filter < CYCLES; filter++) begin : g_acc
+  genvar filter;
+
+  for (filter = 0; filter < CYCLES; filter++) begin : g_acc
     logic        low_gclk;
     logic        high_gclk;
     logic [17:0] low_held_i;

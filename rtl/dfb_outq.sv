@@ -110,7 +110,10 @@ module dfb_outq #(
   logic [47:0] entry [SLOTS][8];
   logic [13:0] tag [SLOTS];
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+  genvar slot;
+  genvar filter;
+
+  for (slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic tag_gclk;
 
     dfb_clock_gate u_tag_gate (
@@ -128,7 +131,7 @@ module dfb_outq #(
 
     assign tag[slot] = tag_held;
 
-    for (genvar filter = 0; filter < 8; filter++) begin : g_entry
+    for (filter = 0; filter < 8; filter++) begin : g_entry
       // Source lane and read cycle of each filter
       localparam int LANE = (LANES == 2) ? (filter / 2) % 2 : filter / 2;
       localparam int CYCLE = (LANES == 2) ? (filter / 4) * 2 + filter % 2 : filter % 2;

@@ -45,9 +45,9 @@ module dfb_xcheck_tb;
 
   // CONTROL OUTPUTS
   task automatic check_controls(input string when);
-    if ($isunknown({stream_ready, filt_valid, ring_out_valid, ring_out_done, ring_out_write, scan_out})) begin
-      $display("XCHECK unknown control output %s: stream_ready=%b filt_valid=%b ring_out_valid=%b ring_out_done=%b scan_out=%b",
-               when, stream_ready, filt_valid, ring_out_valid, ring_out_done, scan_out);
+    if ((^{stream_ready, filt_valid, ring_out_valid, ring_out_done, ring_out_write, scan_out}) === 1'bx) begin
+      $display("XCHECK unknown control output %s: stream_ready=%b filt_valid=%b ring_out_valid=%b ring_out_done=%b ring_out_write=%b scan_out=%b",
+               when, stream_ready, filt_valid, ring_out_valid, ring_out_done, ring_out_write, scan_out);
       errors = errors + 1;
     end
   endtask
