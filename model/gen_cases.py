@@ -294,6 +294,7 @@ def clutter_tones():
         raise ValueError("clutter: the beam 1 solve does not saturate")
     samples = scene(case.rng, cells, single, noise_rms, strong, targets)
     samples[cells + 1::4] = aligned_cell(weights[strongest])
+    samples[cells + 3::4] = -1 - aligned_cell(weights[strongest])
     case.cpi(samples)
     return case
 
