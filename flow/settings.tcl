@@ -1,0 +1,65 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set sram_lef_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set grade_corner ss_100C_1v60
+set sram_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# The kit's dont-use cells (probe cells carry metal on every layer, lpflow cells
+# serve power domains), and the enable flops, whose scan twin sedfxtp costs
+# about 0.4 ns on every path through it.
+set dont_use_cells {*probe_p_* *probec_p_* *lpflow_* *edfxtp_* *edfxbp_*}
+
+# FLOORPLAN
+set target_utilization 0.46
+set aspect_ratio 1.6
+set die_margin 10.0
+
+# Placed standard-cell area over synthesized area: scan flops (about 12% over
+# plain flops), taps (about 0.06 mm2 at this size), clock tree and repair
+# buffers. Measured again at each placement and kept until the first routed pass.
+set cell_area_growth 1.30
+
+# Macro rows. Each row's outer edge is about 150 um inside the core and the
+# macros stand 90 um apart. A row's list runs from west to east.
+set row_inset 150.0
+set macro_gap 90.0
+set north_row {cov0 cov1 weight0 weight1}
+set south_row {cov2 cov3 weight2 weight3}
+set band_macro scratch
+
+# Port 0 (south edge of the LEF) or port 1 (north edge) faces the band.
+set macro_orient {
+    cov0 MX cov1 MX weight0 R0 weight1 R0
+    cov2 R0 cov3 R0 weight2 MX weight3 MX
+    scratch R0
+}
+
+# A macro top 0.8 um above a multiple of 6.9 um leaves its pins on track.
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+
+# No row within the halo, so no short row without a tap is left beside a macro.
+set macro_halo 10.0
+
+# Ports by edge
+set port_edges {
+    west  {stream_valid stream_ready stream_sof stream_data*}
+    east  {filt_valid filt_ready filt_i* filt_q* filt_beam filt_range* filt_filter*}
+    north {ring_clk ring_rst_n ring_in_* ring_out_*}
+    south {clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set signal_top_layer met4
+
+# PLACEMENT
+set place_density 0.60
+set sram_buffer sky130_fd_sc_hd__buf_16
+set sram_buffered_pins {addr0* addr1* wmask0*}
