@@ -417,11 +417,14 @@ and spacing. The grade set-up script applies all of this from the
 installed kit when the flow and the SDC are run.
 
 The SRAM views give addr0, addr1 and wmask0 a 0.04 ns transition limit
-that no cell meets under load at the slow corner. Each such pin is
-driven by a register placed beside it, the SDC holds those pins to a
-limit of its own, and the flow's run-time copy of the view leaves the
-0.04 ns limit out so that repair can run. SRAM timing rests on a
-typical-only view and is an estimate.
+that no cell meets under load at the slow corner. Each switching pin is
+driven by a buf_16 placed beside it, and the constant pins by their own
+tie cells. The flow's run-time copy of the view replaces the 0.04 ns
+limit with 0.15 ns, so that repair runs and holds the pins near what the
+buffers give (0.085 ns at worst when placed). OpenSTA takes no
+transition limit on a pin from an SDC, so the sign-off holds these pins,
+listed as macro pins, to the SDC's design limit of 1.0 ns. SRAM timing
+rests on a typical-only view and is an estimate.
 
 Floorplan
 ---------

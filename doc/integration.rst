@@ -1,0 +1,97 @@
+Integration notes
+=================
+
+datong-dfb is one flat hard block. The chip connects its stream input on
+the west edge, its filter outputs on the east edge, the register ring on
+the north edge and the core clock, reset and test controls on the south
+edge. The interface specification defines every port and register.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional
+     - scan shift
+     - note
+   * - clk
+     - 13.333 ns
+     - 40 ns
+     - enters at the centre of the south edge
+   * - ring_clk
+     - 50 ns
+     - 40 ns
+     - asynchronous to clk in functional mode
+   * - rst_n
+     - asynchronous assert
+     - bypassed by test_mode
+     - low for at least 400 ns
+   * - ring_rst_n
+     - asynchronous assert
+     - bypassed by test_mode
+     - low for at least 400 ns
+
+Either reset may be applied alone. The other domain keeps running, and
+the configuration copies are made consistent again by the block itself.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers. Every
+port has a register next to it, except filt_ready, which drives the load
+enable of the output registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - input delay
+     - output delay
+   * - stream_*
+     - clk
+     - 6.0 ns
+     - 6.0 ns
+   * - filt_*
+     - clk
+     - 5.3 ns
+     - 5.3 ns
+   * - ring_in_*, ring_out_*
+     - ring_clk
+     - 22 ns
+     - 22 ns
+   * - scan_*, test_mode
+     - clk
+     - 40% of the period
+     - 40% of the period
+
+Inputs are timed with a sky130_fd_sc_hd__buf_2 driver (clkbuf_8 on the
+clocks) and outputs with a 20 fF load.
+
+Test
+----
+
+Scan uses eight chains, scan_in[k] to scan_out[k], with scan_en selecting
+shift and test_mode bypassing the reset synchronizers and holding the
+SRAM chip selects off. In functional use scan_en and test_mode must be
+tied low. The chains are stitched after placement.
+
+Power
+-----
+
+The block has the supply nets VPWR and VGND. Its grid has straps on met4
+(vertical) and met5 (horizontal), and the chip grid joins it at the met5
+strap ends on the west and east edges. Signals use met1 to met4 only, so
+the chip may route over the block on met5 between the block's straps.
+The static drop limit of the block is 3% of the supply with 8 mW for each
+SRAM; a chip grid that adds its own drop must leave the block that share.
+
+Views
+-----
+
+``make`` builds the netlist and the placed database. The routed views
+(GDS, LEF, Liberty, netlist, SPEF and SDC) come from the later stages of
+the flow, and the README says which of them have been built and signed
+off.
