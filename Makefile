@@ -118,3 +118,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/xcheck $(BUILD)/synth $(BUILD)/synth-lanes4 $(BUILD)/lib $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/times.txt
+
+# BACK END
+include flow/backend.mk

@@ -1,0 +1,75 @@
+.PHONY: scan cts route finish gds eco signoff skew trunk scanchk clean-backend
+
+SIGNOFF_OUT ?= $(BUILD)/signoff-full
+SLOW_SPEF = $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+BACKEND_SESSION := flow/settings.tcl constraints/grade.tcl
+
+# SCAN
+$(BUILD)/scan/inputs.sha256: $(BUILD)/place/dfb.odb flow/scan.tcl $(SESSION) $(CONSTRAINTS) FORCE
+	$(call stamp)
+
+$(BUILD)/scan/dfb.odb: $(BUILD)/scan/inputs.sha256
+	$(call run,scan,$(BUILD)/scan,$(OPENROAD) -no_init -no_splash -exit flow/scan.tcl)
+
+scan: $(BUILD)/scan/dfb.odb
+
+# CLOCK TREE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/scan/dfb.odb flow/cts.tcl $(BACKEND_SESSION) $(CONSTRAINTS) FORCE
+	$(call stamp)
+
+$(BUILD)/cts/dfb.odb: $(BUILD)/cts/inputs.sha256
+	$(call run,cts,$(BUILD)/cts,$(OPENROAD) -no_init -no_splash -exit flow/cts.tcl)
+
+cts: $(BUILD)/cts/dfb.odb
+
+# ROUTING
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/dfb.odb flow/route.tcl $(BACKEND_SESSION) $(CONSTRAINTS) FORCE
+	$(call stamp)
+
+$(BUILD)/route/dfb.odb: $(BUILD)/route/inputs.sha256
+	$(call run,route,$(BUILD)/route,$(OPENROAD) -no_init -no_splash -exit flow/route.tcl)
+
+route: $(BUILD)/route/dfb.odb
+
+# FILL, GDS AND NETLIST
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/dfb.odb flow/finish.tcl $(SESSION) FORCE
+	$(call stamp)
+
+$(BUILD)/final/dfb.gds: $(BUILD)/final/inputs.sha256
+	$(call run,finish,$(BUILD)/final,$(OPENROAD) -no_init -no_splash -exit flow/finish.tcl)
+
+finish gds: $(BUILD)/final/dfb.gds
+
+# ECO
+# Reads the final database and sign-off's slow parasitics if they exist, and
+# writes the final database, DEF, netlist and GDS again.
+eco: $(BUILD)/final/dfb.gds
+	$(call run,eco,$(BUILD)/eco,ECO_SPEF=$(SPEF_IF_ANY) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	$(call run,eco-finish,$(BUILD)/eco,FINISH_DB=$(BUILD_DIR)/eco/dfb.odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl)
+
+# OWN CHECKS
+# Tested by the shell, because sign-off writes the file within the same recipe
+SPEF_IF_ANY = $$(test -f $(SLOW_SPEF) && echo $(abspath $(SLOW_SPEF)))
+SKEW_CHECK = $(call run,skew,$(BUILD)/checks,SKEW_DB=$(BUILD_DIR)/final/dfb.odb SKEW_SPEF=$(SPEF_IF_ANY) SKEW_REPORT=$(BUILD_DIR)/checks/clock_skew.rpt $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl)
+TRUNK_CHECK = $(call run,trunk,$(BUILD)/checks,TRUNK_DB=$(BUILD_DIR)/final/dfb.odb TRUNK_REPORT=$(BUILD_DIR)/checks/trunk_rule.rpt $(OPENROAD) -no_init -no_splash -exit scripts/trunk_rule.tcl)
+SCAN_CHECK = $(call run,scanchk,$(BUILD)/checks,python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/final/dfb.v --chains $(BUILD_DIR)/scan/chains.rpt --work $(BUILD_DIR)/checks/scan_shift)
+
+skew: $(BUILD)/final/dfb.gds
+	$(SKEW_CHECK)
+
+trunk: $(BUILD)/final/dfb.gds
+	$(TRUNK_CHECK)
+
+scanchk: $(BUILD)/final/dfb.gds
+	$(SCAN_CHECK)
+
+# SIGN-OFF
+# The own checks run after sign-off, so skew is read from its parasitics, and
+# each of them runs whatever the others gave.
+signoff: $(BUILD)/final/dfb.gds
+	signoff run signoff/dfb.toml --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/signoff.status
+	$(MAKE) --no-print-directory -k skew trunk scanchk
+	test "$$(cat $(BUILD)/signoff.status)" = 0
+
+clean-backend:
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eco $(BUILD)/checks
