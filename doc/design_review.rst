@@ -106,7 +106,8 @@ run that covers it. Bench runs are named as in design.json.
      - A spine along the band centre from paralleled clkbuf_16 cells,
        ribs about every 300 um, clock gates at the rib taps. Skew is
        measured over every register and macro clock pin with derates.
-     - clock-tree and routed runs with the skew script (not yet run)
+     - skew script on the clock-tree database (cts-2: 1.488 ns, listed as
+       open); the routed run is still to come
    * - R11
      - The outline was sized from synthesized cells alone. Taps, scan
        and tree buffers bring utilization to 48.3%.
@@ -123,7 +124,7 @@ run that covers it. Bench runs are named as in design.json.
        settings move the count by about half. The sign-off command's
        clock figures leave out macro clock pins, so skew and insertion
        are measured by our own script over every sink.
-     - skew script (not yet run)
+     - skew script on the clock-tree database (cts-2)
    * - minor
      - The unit table summed to 33,000 cells, not the stated 32,000.
      - minor

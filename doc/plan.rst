@@ -470,8 +470,11 @@ rings. Static drop is at most 3% per rail with 8 mW for each SRAM, fed at
 the met5 strap ends on the west and east edges.
 
 The clock tree has a trunk from the south-edge clock pin up the centre
-gap into the band, a spine along the band from paralleled clkbuf_16 cells
-and ribs about every 300 um. Trunk, spine and ribs are on met3 and met4
+gap into the band, a spine along the band cut into sections of two ribs,
+each driven by its own clkbuf_16 (paralleled drivers on one net gave the
+far taps 0.79 ns of slew), and ribs about every 300 um. Clock gates are
+cloned to at most 24 registers each, placed at their registers' centroid,
+and early groups of sinks are delayed to the latest gated group. Trunk, spine and ribs are on met3 and met4
 at double width and spacing. The skew limit is 0.6 ns read as the timer
 reports it (late launch against early capture), so each nanosecond of
 clock path below the last common buffer costs 0.18 ns of skew, and the

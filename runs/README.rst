@@ -50,6 +50,36 @@ gates and repair buffers, without macros.
      - not routed
      - 62,029
      - 0.581
+   * - backend-1
+     - 4edc832
+     - clock tree, global route; antenna repair stopped (GRT-0183)
+     - -1.329 (global route)
+     - -563.7
+     - -0.074
+     - 0
+     - not routed
+     - 
+     - 
+   * - cts-2
+     - e2e9b7f
+     - clock tree stage only, func mode
+     - +0.461
+     - 0.000
+     - +0.075 (fast)
+     - 
+     - 
+     - 
+     - 
+   * - route-2
+     - 4edc832
+     - detailed route stopped in iteration 3
+     - -1.352 (global route)
+     - -580.2
+     - -0.073
+     - 0
+     - 58,085 (iteration 2)
+     - 
+     - 
 
 Records:
 
@@ -57,3 +87,8 @@ Records:
 * place_1.rst: the first placement of the full design, and the early
   sign-off run on it.
 * function.rst: testbench, coverage and mutants on the RTL.
+* backend_1.rst: scan stitching, the first clock tree and the first
+  global routes.
+* cts_2.rst: the clock tree rework at its own stage.
+* route_2.rst: the detailed route that was stopped, and the plan for the
+  next one.
