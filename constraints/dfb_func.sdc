@@ -19,6 +19,10 @@ if {![info exists ::flow_test_free] || !$::flow_test_free} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode holds test mode off
     set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Flow only: the free test inputs are bounded by the shift mode's period
+    # less its 40% input budget, since no mode times them at the core clock.
+    set_max_delay 24.0 -from [get_ports {scan_en test_mode}]
 }
 
 # PORT ELECTRICALS

@@ -53,6 +53,32 @@ proc grade::write_sram_liberty {folder} {
     return $written
 }
 
+# RUN-TIME SRAM LEF
+# The kit's SRAM LEFs state no antenna gate area, so the router would see no
+# antenna limit on a net into a macro pin. The copy gives each input pin
+# 0.06 um2 of gate, so antenna repair protects those nets too.
+proc grade::write_sram_lef {folder} {
+    variable sram_masters
+    file mkdir $folder
+    set written {}
+    foreach master $sram_masters {
+        set source $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$master.lef
+        set handle [open $source]
+        set text [read $handle]
+        close $handle
+        set added [regsub -all {(\n[ \t]*DIRECTION INPUT ;)} $text "\\1\n      ANTENNAGATEAREA 0.06 ;" text]
+        if {$added == 0} {
+            error "grade: no input pin found in $source"
+        }
+        set copy [file join $folder $master.lef]
+        set handle [open $copy w]
+        puts -nonewline $handle $text
+        close $handle
+        lappend written $copy
+    }
+    return $written
+}
+
 # CLOCK RULE
 # Double width and double spacing on met3 and met4, from the technology LEF.
 proc grade::create_clock_ndr {{name clock_double}} {

@@ -1,8 +1,9 @@
-.PHONY: scan cts route finish gds eco signoff skew trunk scanchk clean-backend
+.PHONY: scan cts groute route finish gds eco signoff skew trunk scanchk clean-backend
 
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
 SLOW_SPEF = $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 BACKEND_SESSION := flow/settings.tcl constraints/grade.tcl
+ROUTED_SESSION := flow/corners.tcl $(BACKEND_SESSION)
 
 # SCAN
 $(BUILD)/scan/inputs.sha256: $(BUILD)/place/dfb.odb flow/scan.tcl $(SESSION) $(CONSTRAINTS) FORCE
@@ -22,8 +23,17 @@ $(BUILD)/cts/dfb.odb: $(BUILD)/cts/inputs.sha256
 
 cts: $(BUILD)/cts/dfb.odb
 
-# ROUTING
-$(BUILD)/route/inputs.sha256: $(BUILD)/cts/dfb.odb flow/route.tcl $(BACKEND_SESSION) $(CONSTRAINTS) FORCE
+# GLOBAL ROUTE, REPAIR AND FIRST ANTENNA DIODES
+$(BUILD)/groute/inputs.sha256: $(BUILD)/cts/dfb.odb flow/groute.tcl $(ROUTED_SESSION) $(CONSTRAINTS) FORCE
+	$(call stamp)
+
+$(BUILD)/groute/dfb.odb: $(BUILD)/groute/inputs.sha256
+	$(call run,groute,$(BUILD)/groute,$(OPENROAD) -no_init -no_splash -exit flow/groute.tcl)
+
+groute: $(BUILD)/groute/dfb.odb
+
+# DETAILED ROUTE
+$(BUILD)/route/inputs.sha256: $(BUILD)/groute/dfb.odb flow/route.tcl $(ROUTED_SESSION) $(CONSTRAINTS) FORCE
 	$(call stamp)
 
 $(BUILD)/route/dfb.odb: $(BUILD)/route/inputs.sha256
@@ -72,4 +82,4 @@ signoff: $(BUILD)/final/dfb.gds
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 
 clean-backend:
-	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eco $(BUILD)/checks
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/eco $(BUILD)/checks

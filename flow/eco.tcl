@@ -1,37 +1,6 @@
-set flow_dir [file dirname [file normalize [info script]]]
-set root_dir [file dirname $flow_dir]
-set build_dir [file normalize $::env(BUILD_DIR)]
-source $flow_dir/settings.tcl
-source $root_dir/constraints/grade.tcl
-set_thread_count $::env(THREADS)
-
-# Scan enable and test mode stay free, so their nets are buffered and shift
-# paths get hold repair.
-set flow_test_free 1
-set stage_dir $build_dir/eco
-file mkdir $stage_dir
-
-# CORNERS
-set fast_lib [string map {ss_100C_1v60 ff_n40C_1v95} $slow_lib]
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
-foreach lib [grade::write_sram_liberty $build_dir/lib] {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast $lib
-}
-
-read_db $build_dir/final/dfb.odb
-set block [ord::get_db_block]
-foreach pattern $dont_use_cells {
-    set_dont_use [get_lib_cells */sky130_fd_sc_hd__$pattern]
-}
-
-set ::clock_tree_built 1
-read_sdc $root_dir/constraints/dfb_func.sdc
-source $platform/setRC.tcl
-set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set stage_name eco
+set input_db final/dfb.odb
+source [file join [file dirname [file normalize [info script]]] corners.tcl]
 
 # PARASITICS
 # Sign-off's own extraction when it exists, else the flow's.

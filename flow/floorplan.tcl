@@ -5,8 +5,9 @@ file mkdir $stage_dir
 # DESIGN
 read_lef $tech_lef
 read_lef $cell_lef
-foreach master $sram_masters {
-    read_lef $sram_lef_dir/$master.lef
+# The SRAMs' run-time LEF copies carry the antenna gate area of their inputs
+foreach lef [grade::write_sram_lef $build_dir/lib] {
+    read_lef $lef
 }
 read_verilog $build_dir/synth/dfb.v
 link_design dfb

@@ -60,6 +60,9 @@ set pin_layer_vertical met2
 set signal_top_layer met4
 
 # PLACEMENT
-set place_density 0.60
+# The band between the macro rows holds about four times the cell area, and
+# at 0.60 the placer packed the logic into its middle, where detailed routing
+# met tens of thousands of met1 shorts (route-2). 0.45 spreads it further.
+set place_density 0.45
 set sram_buffer sky130_fd_sc_hd__buf_16
 set sram_buffered_pins {addr0* addr1* wmask0*}

@@ -1,0 +1,78 @@
+set stage_name groute
+set input_db cts/dfb.odb
+source [file join [file dirname [file normalize [info script]]] corners.tcl]
+
+# LAYERS
+# Signals stay on met1 to met4 under the met5 straps. The adjustments are set
+# here and not before placement, because the placer reads them as cell
+# inflation. met1 and met2 give up part of their tracks to pin access in the
+# cell rows: at 0.30 and 0.15 the router planned met1 at 21% and detailed
+# routing then met tens of thousands of met1 shorts (route-2). The gcells
+# along the SRAM pin edges hold one or two tracks, so met3 and met4 keep their
+# full capacity: with 0.1 there, 235 edges overflowed at the scratch macro's
+# port-1 pins.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+
+# GLOBAL ROUTE
+# The trunk rule comes off the nets for global routing, repair and antenna
+# repair, and goes back on for detailed routing. With it, the global router
+# stopped on an edge usage over its own limit (GRT-0228), and antenna repair's
+# reroute stopped on a heap underflow (GRT-0183).
+set ruled_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+global_route \
+    -congestion_iterations 100 \
+    -congestion_report_file $stage_dir/congestion.rpt \
+    -verbose
+
+proc timing_summary {file} {
+    tee -file $file {report_wns -digits 3}
+    tee -append -file $file {report_tns -digits 3}
+    tee -append -file $file {report_worst_slack -min -digits 3}
+}
+estimate_parasitics -global_routing
+timing_summary $stage_dir/global_timing.rpt
+
+# REPAIR
+# On global-route parasitics, only where something fails, each followed by
+# legalization and an incremental reroute of the nets that moved.
+proc reroute_changed {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::stage_dir/congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+    reroute_changed
+}
+if {[sta::worst_slack_cmd max] < 0.0} {
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+    reroute_changed
+}
+if {[sta::worst_slack_cmd min] < 0.0} {
+    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+    reroute_changed
+}
+timing_summary $stage_dir/repaired_timing.rpt
+
+# ANTENNAS
+# Each iteration reroutes globally, so two are run here and the rest after
+# detailed routing.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+check_placement
+global_connect
+foreach entry $ruled_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
+write_db $stage_dir/dfb.odb
