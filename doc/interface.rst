@@ -195,7 +195,9 @@ register's value after the write. A read leaves with done high and the
 register's value. Every other frame, valid or not, leaves one cycle later
 unchanged. While ring_rst_n is low, and for the two ring_clk cycles after
 it rises (the reset synchronizer), frames are dropped and ring_out_valid
-is low.
+is low. Frames present at the first two rising ring_clk edges after
+ring_rst_n rises are dropped, and the frame at the third edge is served
+or forwarded.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +302,10 @@ clear; the clear acts when the set reaches the core, and an event in that
 same cycle keeps its bit set. SOLVE_CYCLES reads 64 after a core reset,
 from the DFT regions of the reset load. STATUS, SOLVE_CYCLES
 and CPI_COUNT are copies sent from the core continuously, at most 20
-ring_clk cycles old.
+ring_clk cycles old while the core runs. While rst_n is low the core
+sends no copies, so the three registers keep the values from before
+rst_n fell, and software that resets a stuck core can still read the
+failure's sticky bits and CPI count as one snapshot.
 
 Resets
 ------
@@ -317,8 +322,11 @@ Resets
        flags and status. The core then writes the DFT weights into both
        sets and requests the configuration, which it applies on arrival
        (STATUS.applied stays clear); stream_ready rises when both are
-       done, about 1,600 clk cycles after the reset ends, and beats are
-       discarded until the first sof. The ring
+       done, at the 1,593rd rising clk edge after rst_n rises, provided
+       the configuration has arrived by then (it has unless ring_rst_n
+       is held low for most of that time), and beats are discarded
+       until the first sof. The exact count lets a tester or the
+       corner-turn controller schedule the first CPI after a reset. The ring
        station and its registers keep running.
    * - ring_rst_n
      - 8 ring_clk cycles (400 ns)

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
+import math
 import pathlib
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -375,8 +377,76 @@ def reset_both():
     return case
 
 
+def power_sample(power):
+    """(I, Q) whose rounded covariance product (I^2 + Q^2 + 1024) >> 11 is power."""
+    low, high = power * 2048 - 1024, power * 2048 + 1023
+    i = math.isqrt(high)
+    while True:
+        rest = max(low - i * i, 0)
+        q = math.isqrt(rest)
+        q += q * q < rest
+        if i * i + q * q <= high:
+            if max(i, q) > FULL_SCALE:
+                raise ValueError(f"no sample for power {power}")
+            return i, q
+        i -= 1
+
+
+def tie_factor(smallest, total, above):
+    """Loading factor whose product with the mean total / 8 is exactly -(smallest - ulp/2 + above * ulp)."""
+    ulp = Fraction(2) ** (smallest.bit_length() - 24)
+    factor = -(smallest - ulp / 2 + above * ulp) / Fraction(total, 8)
+    if Fraction(model.fp32_to_float(model.float_to_fp32(float(factor)))) != factor:
+        raise ValueError(f"loading factor {factor} is not an FP32 number")
+    return float(factor)
+
+
+def diagonal_cells(rng, cells, smallest, total, tap):
+    """Cells whose training cells give a diagonal covariance, smallest entry at tap."""
+    rest = total - smallest
+    powers = [rest // 7 + (k < rest % 7) for k in range(7)]
+    powers.insert(tap, smallest)
+    if min(powers[:tap] + powers[tap + 1:]) <= smallest:
+        raise ValueError("the other diagonal entries must be larger")
+    samples = quantize(noise(rng, cells, 500.0))
+    samples[::4] = 0
+    for t, power in enumerate(powers):
+        samples[4 * t, t] = power_sample(power)
+    return samples
+
+
+def ties():
+    case = Case("ties", 112)
+    cells = 32
+    bounds = ((cells,) * 5, (cells,) * 5)
+
+    # Loading product exactly on the tie below the smallest diagonal entry, with a tiny
+    # floor of the other sign, so the load rounds down and the region is solved. Rounding
+    # up would leave a zero pivot.
+    exact = tie_factor(1000, 22528, 0)
+    case.configure(settings(cells, *bounds, load_factor=exact, load_floor=2.0 ** -100))
+    case.cpi(diagonal_cells(case.rng, cells, 1000, 22528, 5))
+
+    # Product 2^-14 ulp above the tie, so the load rounds up to a zero pivot and the solve
+    # fails. Rounding down would solve the region.
+    above = tie_factor(104039, 2097162, Fraction(1, 1 << 14))
+    case.cpi(diagonal_cells(case.rng, cells, 104039, 2097162, 2))
+    case.configure(settings(load_factor=above))
+
+    # Two CPIs that show the weights of each solve, with zero training cells
+    for _ in range(2):
+        samples = quantize(noise(case.rng, cells, 2000.0))
+        samples[::4] = 0
+        case.cpi(samples)
+
+    _, _, core = case.simulate()
+    if core.solved[1:3] != [[0], []]:
+        raise ValueError(f"ties: adaptive regions {core.solved}, expected region 0 and then none")
+    return case
+
+
 BUILDERS = (workload, sof_mid, short, big_n, zero_noise, clutter_tones, trained_once,
-            commit_sof, reset_core, reset_ring, reset_both)
+            commit_sof, reset_core, reset_ring, reset_both, ties)
 
 README = """\
 Test cases
@@ -460,6 +530,12 @@ Cases
      - a non-default set in CPIs 0 and 1, the reset values from CPI 2
    * - reset_both
      - a non-default set written after the resets, three short CPIs
+   * - ties
+     - diagonal covariances with a negative loading factor, whose loading
+       product falls exactly on an FP32 rounding tie in one CPI and
+       2^-14 ulp above one in the next, so that the rounding decides
+       between a solved region and a zero pivot. The zero_noise run
+       streams it after zero_noise.
 
 In reset_ring the cfg lines with when = 2 write the reset values and a
 COMMIT. The ring reset is pulsed during CPI 1 and must commit the same set,

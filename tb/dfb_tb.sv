@@ -303,6 +303,69 @@ module dfb_tb;
       !$isunknown(ring_out_valid))
     else report_error("ring_out_valid unknown after reset");
 
+  // RESET RELEASE TIMING
+
+  localparam int  READY_EDGE = 1593;        // clk edge after the rst_n release that raises stream_ready
+  localparam int  RING_DROP_EDGES = 2;      // ring_clk edges after the ring_rst_n release that drop frames
+  localparam real RING_PERIOD_NS = 50.0;
+  localparam real EDGE_MARGIN_NS = 0.1;
+
+  int releases_timed = 0;
+
+  // A release within the margin of an edge, or in its time step, may be taken at either
+  // edge, so it is not timed
+  function automatic bit clear_of_edges(realtime released, realtime next_edge, real period);
+    return next_edge - released >= EDGE_MARGIN_NS && released - (next_edge - period) >= EDGE_MARGIN_NS;
+  endfunction
+
+  always @(posedge rst_n) begin
+    realtime released;
+    int      edge_count;
+    released = $realtime;
+    @(posedge clk);
+    if (core_reset_seen && clear_of_edges(released, $realtime, clk_period_ns)) begin
+      edge_count = 1;
+      @(negedge clk);
+      while (rst_n && stream_ready !== 1'b1 && edge_count <= READY_EDGE) begin
+        @(posedge clk);
+        edge_count++;
+        @(negedge clk);
+      end
+      if (rst_n) begin
+        releases_timed++;
+        if (stream_ready !== 1'b1)
+          report_error($sformatf("stream_ready still low at clk edge %0d after the rst_n release", edge_count));
+        else if (edge_count != READY_EDGE)
+          report_error($sformatf("stream_ready rose at clk edge %0d after the rst_n release, expected edge %0d",
+                                 edge_count, READY_EDGE));
+      end
+    end
+  end
+
+  // The frame taken at the first edge after the drop edges must pass
+  always @(posedge ring_rst_n) begin
+    realtime released;
+    logic    taken_valid;
+    released = $realtime;
+    @(posedge ring_clk);
+    if (ring_reset_seen && clear_of_edges(released, $realtime, RING_PERIOD_NS)) begin
+      for (int edge_index = 1; edge_index <= RING_DROP_EDGES; edge_index++) begin
+        @(negedge ring_clk);
+        if (ring_rst_n && ring_out_valid !== 1'b0)
+          report_error($sformatf("ring_out_valid high after ring_clk edge %0d of the ring_rst_n release", edge_index));
+        @(posedge ring_clk);
+      end
+      taken_valid = ring_in_valid;
+      @(negedge ring_clk);
+      if (ring_rst_n) begin
+        releases_timed++;
+        if (ring_out_valid !== taken_valid)
+          report_error($sformatf("frame taken at ring_clk edge %0d of the ring_rst_n release: valid %b left as %b",
+                                 RING_DROP_EDGES + 1, taken_valid, ring_out_valid));
+      end
+    end
+  end
+
   // REGISTER MAP
 
   localparam int ADDR_ID           = 0;
@@ -661,6 +724,9 @@ module dfb_tb;
 
   // STREAM DRIVER
 
+  // A beat waits at most for a solve of all twelve regions (43,476 cycles) and the cells ahead of it
+  localparam int BEAT_WAIT_CYCLES = 50000;
+
   bit     stream_gaps = 1'b0;
   bit     stream_abort = 1'b0;
   longint beat_handshake;
@@ -670,6 +736,7 @@ module dfb_tb;
   // the caller either offers the next one at once or drops stream_valid
   task automatic offer_beat(input logic sof, input logic [31:0] data, input int held_cpi, output bit taken);
     bit first;
+    int waited;
 
     // Start on the drive phase, else a beat raised late in a cycle is taken twice
     if (clk !== 1'b1) begin
@@ -681,10 +748,14 @@ module dfb_tb;
     stream_valid = 1'b1;
     first = 1'b1;
     taken = 1'b0;
+    waited = 0;
     forever begin
       @(negedge clk);
       if (stream_abort)
         break;
+      waited++;
+      if (rst_n && waited > BEAT_WAIT_CYCLES)
+        fatal_error($sformatf("beat (sof %b) not taken in %0d cycles", sof, BEAT_WAIT_CYCLES));
       if (first && held_cpi >= 0) begin
         if (stream_ready)
           $display("NOTE %t  sof of CPI %0d was not held when its cfg writes were issued", $realtime, held_cpi);
@@ -813,10 +884,22 @@ module dfb_tb;
     wait (discard_done);
   endtask
 
+  // Every caller resets a ready core. No status copy is sent under rst_n, so a read in the
+  // reset must still show the ready bit of the last copy sent before it.
+  task automatic status_in_reset();
+    logic [31:0] value;
+    ring_read(ADDR_STATUS, value);
+    if (!rst_n && !value[6])
+      report_error($sformatf("STATUS reads %h under rst_n, after a ready core", value));
+  endtask
+
   task automatic core_reset_pulse();
     rst_n = 1'b0;
     stream_valid = 1'b0;
     stream_sof = 1'b0;
+    fork
+      status_in_reset();
+    join_none
     #(RESET_LOW_NS);
     rst_n = 1'b1;
     last_progress = cycle_count;
@@ -853,6 +936,22 @@ module dfb_tb;
     stream_valid = 1'b0;
     stream_abort = 1'b0;
     traffic_finished = 1'b1;
+  endtask
+
+  // A CPI of one training cell before a core reset and another after it. The third beat
+  // behind a sof is taken only after the swap, which waits for the estimator to write the
+  // cell, so the second CPI stalls unless the reset has left the estimator ready for one cell.
+  task automatic training_across_reset();
+    bit taken;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int beat = 0; beat < (pass == 0 ? 12 : 16); beat++)
+        offer_beat(beat % 8 == 0, next_random(), -1, taken);
+      stream_valid = 1'b0;
+      if (pass == 0) begin
+        core_reset_pulse();
+        wait (discard_done);
+      end
+    end
   endtask
 
   // Transfer length in ring cycles, from the COMMIT write until bit 0 reads 0
@@ -977,11 +1076,24 @@ module dfb_tb;
     if (value[15:0] != expected_cpi_count[15:0])
       report_error($sformatf("CPI_COUNT is %0d, expected %0d", value[15:0], expected_cpi_count));
     ring_read(ADDR_SOLVE_CYCLES, solve_cycles);
-    $display("case %s: %0d outputs checked, %0d mismatches, %0d ring frames checked, %0d served",
-             case_name, out_index, mismatch_count, frames_checked, frames_served);
+    $display("case %s: %0d outputs checked, %0d mismatches, %0d ring frames checked, %0d served, %0d reset releases timed",
+             case_name, out_index, mismatch_count, frames_checked, frames_served, releases_timed);
     if (mismatch_count > 0)
       for (int group = 0; group <= out_group[out_total-1] && group < MAX_CPIS; group++)
         $display("case %s: output CPI %0d has %0d mismatches", case_name, group, group_mismatches[group]);
+  endtask
+
+  // A further case of the same run starts from both resets, as after power-on
+  task automatic next_case(string name);
+    power_on();
+    check_reset_values($sformatf("before case %s", name));
+    load_case(name);
+    expected_cpi_count = cpi_total;
+    out_index = 0;
+    foreach (group_mismatches[group])
+      group_mismatches[group] = 0;
+    stream_case();
+    finish_case();
   endtask
 
   // RUNS
@@ -1048,6 +1160,7 @@ module dfb_tb;
 
       "reset_core": begin
         apply_cfg(0);
+        training_across_reset();
         fork
           random_traffic();
         join_none
@@ -1116,6 +1229,13 @@ module dfb_tb;
         check_outputs = 1'b1;
         stream_case();
         finish_case();
+      end
+
+      "zero_noise": begin
+        check_outputs = 1'b1;
+        stream_case();
+        finish_case();
+        next_case("ties");
       end
 
       default: begin
