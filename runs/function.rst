@@ -41,21 +41,43 @@ Mutants: 30 over all modules and 20 in control logic were drawn. Six
 survived the first run. One, the negative limit of the output queue's
 saturation, showed that only positive saturation was reached, so the
 clutter case now also drives negated full-scale cells, and that mutant is
-caught. Five remain:
+caught. Five more survived until commit 0909b5a, which added these tests:
 
-* rtl/dfb_fma.sv:174, s2_sticky stuck at 0, and rtl/dfb_fma.sv:113,
-  s1_partial0[9] stuck at 0. Both reach only the sticky bit below the
-  rounding point, which matters only in exact ties. No case of the
-  top-level bench makes such a tie; the FMA's own unit test
-  (tests/unit/solver) does, and was seen to fail when round-to-even on
-  ties was removed.
-* rtl/dfb_reset_sync.sv:12, stage1 stuck at 1. The reset then releases
-  one cycle earlier, which no port can show.
-* rtl/dfb_cov_est.sv:111, update_buf never reset, and
-  rtl/dfb_status_xfer.sv:41, core_run stuck at 1. The first changes only
-  which training buffer is updated first after a reset with a random
-  start; the second lets the first status transfer start one cycle after
-  reset. We have not found a test at the ports that shows either.
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changed
+     - caught by
+   * - rtl/dfb_fma.sv:174, s2_sticky stuck at 0
+     - the sticky bit below the rounding point
+     - the ties case (second case of the zero_noise run), whose loading
+       products land exactly on an FP32 tie or 2^-14 ulp above one
+   * - rtl/dfb_fma.sv:113, s1_partial0[9] stuck at 0
+     - the same sticky bit, through a partial product
+     - the ties case
+   * - rtl/dfb_reset_sync.sv:12, stage1 stuck at 1
+     - the core reset releases one cycle early
+     - the release check: stream_ready rises at clk edge 1,593 after
+       rst_n rises (reset_core: "rose at clk edge 1592")
+   * - rtl/dfb_cov_est.sv:111, update_buf never reset
+     - the training buffer written first after a reset
+     - one training cell on each side of a core reset; the second CPI
+       stalled ("beat not taken in 50000 cycles")
+   * - rtl/dfb_status_xfer.sv:41, core_run stuck at 1
+     - status copies sent while the core is in reset
+     - a STATUS read under rst_n must still show the ready bit
+       (reset_both: "STATUS reads 00000000 under rst_n")
+
+With these, ``--only bench,coverage,mutants`` on the files of 0909b5a
+passed every item: 30 of 30 and 20 of 20 mutants caught, and coverage
+over its bars. The release check and the status check rest on two
+sentences added to the interface specification (the release edge and the
+status snapshot under reset). The drawn reset-synchronizer mutant is in
+the core's instance, so the ring's release check (two dropped edges, the
+third frame served) was seen to fail only on scratch copies of the RTL
+with one and with three synchronizer flops. The twelve runs took 35.3 s
+and 39.8 s on a shared machine, near the 40 s aim.
 
 The four-state check (make xcheck, Icarus with every register starting
 unknown) passed on the RTL. With the reset of filt_valid removed in a
