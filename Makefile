@@ -17,7 +17,7 @@ CONSTRAINTS := constraints/dfb_func.sdc constraints/dfb_shift.sdc
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-lanes4 floorplan pdn place ci ci-place check-floorplan early xcheck cases clean FORCE
 
-all: place check-floorplan
+all: views check-floorplan
 
 # INPUT STAMPS
 # A stage runs again only when the content of its inputs changes. Each stamp

@@ -1,4 +1,4 @@
-.PHONY: scan cts groute route finish gds eco signoff skew trunk scanchk clean-backend
+.PHONY: scan cts groute route finish gds eco views signoff skew trunk scanchk clean-backend
 
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
 SLOW_SPEF = $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
@@ -51,35 +51,58 @@ $(BUILD)/final/dfb.gds: $(BUILD)/final/inputs.sha256
 finish gds: $(BUILD)/final/dfb.gds
 
 # ECO
-# Reads the final database and sign-off's slow parasitics if they exist, and
-# writes the final database, DEF, netlist and GDS again.
-eco: $(BUILD)/final/dfb.gds
-	$(call run,eco,$(BUILD)/eco,ECO_SPEF=$(SPEF_IF_ANY) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+# Repairs what the routed database still misses and routes the changes, then
+# fills and streams again into its own folder. ECO_SPEF may name sign-off's
+# slow-corner parasitics, which then replace the flow's own extraction.
+ECO_SPEF ?=
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/finish.tcl $(ROUTED_SESSION) $(ECO_SPEF) FORCE
+	$(call stamp)
+
+$(BUILD)/eco/dfb.gds: $(BUILD)/eco/inputs.sha256
+	$(call run,eco,$(BUILD)/eco,ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
 	$(call run,eco-finish,$(BUILD)/eco,FINISH_DB=$(BUILD_DIR)/eco/dfb.odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl)
+
+eco: $(BUILD)/eco/dfb.gds
 
 # OWN CHECKS
 # Tested by the shell, because sign-off writes the file within the same recipe
 SPEF_IF_ANY = $$(test -f $(SLOW_SPEF) && echo $(abspath $(SLOW_SPEF)))
-SKEW_CHECK = $(call run,skew,$(BUILD)/checks,SKEW_DB=$(BUILD_DIR)/final/dfb.odb SKEW_SPEF=$(SPEF_IF_ANY) SKEW_REPORT=$(BUILD_DIR)/checks/clock_skew.rpt $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl)
-TRUNK_CHECK = $(call run,trunk,$(BUILD)/checks,TRUNK_DB=$(BUILD_DIR)/final/dfb.odb TRUNK_REPORT=$(BUILD_DIR)/checks/trunk_rule.rpt $(OPENROAD) -no_init -no_splash -exit scripts/trunk_rule.tcl)
-SCAN_CHECK = $(call run,scanchk,$(BUILD)/checks,python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/final/dfb.v --chains $(BUILD_DIR)/scan/chains.rpt --work $(BUILD_DIR)/checks/scan_shift)
+SKEW_CHECK = $(call run,skew,$(BUILD)/checks,SKEW_DB=$(BUILD_DIR)/eco/dfb.odb SKEW_SPEF=$(SPEF_IF_ANY) SKEW_REPORT=$(BUILD_DIR)/checks/clock_skew.rpt $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl)
+TRUNK_CHECK = $(call run,trunk,$(BUILD)/checks,TRUNK_DB=$(BUILD_DIR)/eco/dfb.odb TRUNK_REPORT=$(BUILD_DIR)/checks/trunk_rule.rpt $(OPENROAD) -no_init -no_splash -exit scripts/trunk_rule.tcl)
+SCAN_CHECK = $(call run,scanchk,$(BUILD)/checks,python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/eco/dfb.v --chains $(BUILD_DIR)/scan/chains.rpt --work $(BUILD_DIR)/checks/scan_shift)
 
-skew: $(BUILD)/final/dfb.gds
+skew: $(BUILD)/eco/dfb.gds
 	$(SKEW_CHECK)
 
-trunk: $(BUILD)/final/dfb.gds
+trunk: $(BUILD)/eco/dfb.gds
 	$(TRUNK_CHECK)
 
-scanchk: $(BUILD)/final/dfb.gds
+scanchk: $(BUILD)/eco/dfb.gds
 	$(SCAN_CHECK)
 
 # SIGN-OFF
 # The own checks run after sign-off, so skew is read from its parasitics, and
 # each of them runs whatever the others gave.
-signoff: $(BUILD)/final/dfb.gds
+signoff: $(BUILD)/eco/dfb.gds
 	signoff run signoff/dfb.toml --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory -k skew trunk scanchk
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 
 clean-backend:
-	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/eco $(BUILD)/checks
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/eco $(BUILD)/views $(BUILD)/checks
+
+# HAND-OFF VIEWS
+# Liberty and SPEF at each corner, each corner in a session of its own; LEF
+# abstract and the written SDC with the slow corner.
+VIEW = $(call run,views-$(1),$(BUILD)/views,VIEW_CORNER=$(1) $(OPENROAD) -no_init -no_splash -exit flow/views.tcl)
+
+$(BUILD)/views/inputs.sha256: $(BUILD)/eco/dfb.gds flow/views.tcl $(BACKEND_SESSION) $(CONSTRAINTS) FORCE
+	$(call stamp)
+
+$(BUILD)/views/dfb.lef: $(BUILD)/views/inputs.sha256
+	$(call VIEW,ss_100C_1v60)
+	$(call VIEW,tt_025C_1v80)
+	$(call VIEW,ff_n40C_1v95)
+
+views: $(BUILD)/views/dfb.lef

@@ -1,11 +1,12 @@
 source [file join [file dirname [file normalize [info script]]] session.tcl]
+# The ECO stage finishes its own database into its own folder.
 set stage_dir $build_dir/final
-file mkdir $stage_dir
-
 set source_db $build_dir/route/dfb.odb
 if {[info exists ::env(FINISH_DB)] && $::env(FINISH_DB) ne ""} {
     set source_db $::env(FINISH_DB)
+    set stage_dir [file dirname $source_db]
 }
+file mkdir $stage_dir
 read_db $source_db
 set block [ord::get_db_block]
 

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/synth/dfb.v"
-odb = "build/final/dfb.odb"
-gds = "build/final/dfb.gds"
+odb = "build/eco/dfb.odb"
+gds = "build/eco/dfb.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
