@@ -71,8 +71,13 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # budget, and no hold check.
 set reset_ports [get_ports {rst_n ring_rst_n}]
 set_max_delay 13.333 -ignore_clock_latency -from $reset_ports
-# Asynchronous reset inputs have no hold relation to either clock
-set_false_path -hold -from $reset_ports
+# The flow keeps removal from the resets and hold between the clocks, which
+# the shift mode times with the synchronizers bypassed and both clocks in one
+# phase, so that their repair happens here.
+if {![info exists ::flow_test_free] || !$::flow_test_free} {
+    # Asynchronous reset inputs have no hold relation to either clock
+    set_false_path -hold -from $reset_ports
+}
 
 # CLOCK CROSSINGS
 # Configuration and status cross by a request/acknowledge handshake with held
@@ -81,7 +86,9 @@ set_false_path -hold -from $reset_ports
 # acknowledge is acted on at either side.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Hold between the asynchronous clocks has no meaning; the synchronizers absorb it
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# Hold between the asynchronous clocks has no meaning; the synchronizers absorb it
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+if {![info exists ::flow_test_free] || !$::flow_test_free} {
+    # Hold between the asynchronous clocks has no meaning; the synchronizers absorb it
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    # Hold between the asynchronous clocks has no meaning; the synchronizers absorb it
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}

@@ -38,3 +38,29 @@ set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# DETAILED ROUTE WITH ANTENNA ROUNDS
+# Rerouted long nets can break the antenna rule again, so antennas are
+# repaired and the design routed again, up to three times. The trunk rule is
+# off while antenna repair reroutes (GRT-0183 otherwise).
+proc route_in_detail {drc_report} {
+    set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$route_args
+    for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+        set ruled_nets {}
+        foreach net [[ord::get_db_block] getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL"} {
+                lappend ruled_nets [list $net $rule]
+                $net setNonDefaultRule NULL
+            }
+        }
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+        foreach entry $ruled_nets {
+            lassign $entry net rule
+            $net setNonDefaultRule $rule
+        }
+        global_connect
+        detailed_route {*}$route_args
+    }
+}

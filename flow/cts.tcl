@@ -34,18 +34,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# CLOCK TRUNK
-# The core clock enters at the south edge, climbs the centre gap into the
-# band and feeds the spine, which runs below the scratch macro and feeds a
-# rib tap about every 300 um. Each spine section serves two ribs and has its
-# own clkbuf_16 at the centre. Three drivers in parallel on one net left a
-# 0.79 ns slew at the far taps, because the timer gives each load the slew of
-# one driver into the whole net.
-set units [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set rib_pitch 300.0
-set ribs_per_section 2
+# HELPERS
+proc master {name} {
+    return [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
+}
 
 proc place_cell {inst x y} {
     $inst setLocation $x $y
@@ -59,6 +51,18 @@ proc new_net {name} {
     return $net
 }
 
+# a new cell whose output drives a new net of the same name
+proc new_driver {cell name} {
+    global block
+    set inst [odb::dbInst_create $block [master $cell] $name]
+    [$inst findITerm X] connect [new_net $name]
+    return $inst
+}
+
+proc output_net {inst} {
+    return [[$inst findITerm X] getNet]
+}
+
 proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -68,7 +72,67 @@ proc is_gate {inst} {
     return [string match *clkp* [[$inst getMaster] getName]]
 }
 
-# band between the macro rows, below the scratch macro
+# Pins are {iterm x y}. Halves the set across its longer side until each
+# part has at most size pins and a width plus height of at most span.
+proc split_group {pins size span} {
+    set xs [lmap pin $pins {lindex $pin 1}]
+    set ys [lmap pin $pins {lindex $pin 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] < 2 || ([llength $pins] <= $size && $width + $height <= $span)} {
+        return [list $pins]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_group [lrange $sorted $half end] $size $span]]
+}
+
+# cuts pins by height into groups of equal count, none over size
+proc cut_by_height {pins size} {
+    set count [expr {([llength $pins] + $size - 1) / $size}]
+    set sorted [lsort -integer -index 2 $pins]
+    set groups {}
+    for {set k 0} {$k < $count} {incr k} {
+        set first [expr {$k * [llength $sorted] / $count}]
+        set last [expr {($k + 1) * [llength $sorted] / $count - 1}]
+        lappend groups [lrange $sorted $first $last]
+    }
+    return $groups
+}
+
+proc place_at_centroid {inst pins} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        incr sum_x [lindex $pin 1]
+        incr sum_y [lindex $pin 2]
+    }
+    place_cell $inst [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
+proc move_pins {pins net} {
+    foreach pin $pins {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc input_pins {net skip} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $skip} {
+            lassign [centre_of [$iterm getInst]] x y
+            lappend pins [list $iterm $x $y]
+        }
+    }
+    return $pins
+}
+
+# BAND
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set south_top [$core yMin]
 set scratch_bottom [$core yMax]
@@ -87,52 +151,45 @@ set spine_y [expr {($south_top + $scratch_bottom) / 2}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set step [expr {round(15.0 * $units)}]
 
-# trunk buffer at the band's entrance
+# CLOCK TRUNK
 set root_net [[$block findBTerm clk] getNet]
-set trunk [odb::dbInst_create $block $clock_buffer clk_trunk]
+set trunk [new_driver clkbuf_16 clk_trunk]
 place_cell $trunk $centre_x [expr {$south_top + $step}]
 [$trunk findITerm A] connect $root_net
-set trunk_net [new_net clk_trunk_net]
-[$trunk findITerm X] connect $trunk_net
 
-# rib taps, then the spine sections from the centre outwards
+# SPINE
+# One section per rib. A section driver sits a fifth of the way out to its
+# rib: with the drivers at the centre the outer sections were 0.32 ns slower
+# than the inner ones, and at 0.35 of the way the trunk net went over the
+# 0.5 ns clock slew limit.
+set rib_pitch 300.0
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set rib_count [expr {max(2, round($core_width / ($rib_pitch * $units)))}]
-set tap_nets {}
-set tap_x {}
-set side_taps {west {} east {}}
+set section_reach 0.2
+set rib_x {}
+set section_nets {}
+set west 0
+set east 0
 for {set i 0} {$i < $rib_count} {incr i} {
     set x [expr {[$core xMin] + round(($i + 0.5) * $core_width / $rib_count)}]
-    set tap [odb::dbInst_create $block $clock_buffer clk_rib_$i]
-    place_cell $tap $x $spine_y
-    set net [new_net clk_rib_$i]
-    [$tap findITerm X] connect $net
-    lappend tap_nets $net
-    lappend tap_x $x
-    dict lappend side_taps [expr {$x < $centre_x ? "west" : "east"}] [list [expr {abs($x - $centre_x)}] $tap]
-}
-set section_count 0
-foreach side {west east} sign {-1 1} {
-    set taps [lsort -real -index 0 [dict get $side_taps $side]]
-    for {set first 0} {$first < [llength $taps]} {incr first $ribs_per_section} {
-        set index [expr {$first / $ribs_per_section}]
-        set driver [odb::dbInst_create $block $clock_buffer clk_spine_${side}_$index]
-        place_cell $driver [expr {$centre_x + $sign * ($index + 1) * $step}] $spine_y
-        [$driver findITerm A] connect $trunk_net
-        set net [new_net clk_spine_${side}_$index]
-        [$driver findITerm X] connect $net
-        foreach entry [lrange $taps $first [expr {$first + $ribs_per_section - 1}]] {
-            [[lindex $entry 1] findITerm A] connect $net
-        }
-        incr section_count
+    lappend rib_x $x
+    if {$x < $centre_x} {
+        set section [new_driver clkbuf_16 clk_spine_west_[incr west]]
+        set offset [expr {-$west * $step}]
+    } else {
+        set section [new_driver clkbuf_16 clk_spine_east_[incr east]]
+        set offset [expr {$east * $step}]
     }
+    place_cell $section [expr {round($centre_x + $offset + $section_reach * ($x - $centre_x))}] $spine_y
+    [$section findITerm A] connect [output_net $trunk]
+    lappend section_nets [output_net $section]
 }
 
 proc nearest_rib {x} {
-    global tap_x
+    global rib_x
     set best 0
-    for {set i 1} {$i < [llength $tap_x]} {incr i} {
-        if {abs([lindex $tap_x $i] - $x) < abs([lindex $tap_x $best] - $x)} {
+    for {set i 1} {$i < [llength $rib_x]} {incr i} {
+        if {abs([lindex $rib_x $i] - $x) < abs([lindex $rib_x $best] - $x)} {
             set best $i
         }
     }
@@ -140,66 +197,33 @@ proc nearest_rib {x} {
 }
 
 # CLOCK GATES
-# A gate drives at most 24 registers within about 400 um, from their
-# centroid, and gets no tree of its own. The placer spread the solver's
-# register-file words over up to 950 x 250 um, so one gate for a word needed
-# two buffer levels below it, and its own enable check counted those levels
-# as skew. Clones share the original's clock, enable and test enable nets.
-set clone_size 24
-set clone_span [expr {400.0 * $units}]
-
-proc split_group {pins} {
-    global clone_size clone_span
-    set xs [lmap pin $pins {lindex $pin 1}]
-    set ys [lmap pin $pins {lindex $pin 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $pins] < 2 || ([llength $pins] <= $clone_size && $width + $height <= $clone_span)} {
-        return [list $pins]
-    }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] \
-        [split_group [lrange $sorted $half end]]]
-}
-
-proc place_at_centroid {inst pins} {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-        incr sum_x [lindex $pin 1]
-        incr sum_y [lindex $pin 2]
-    }
-    place_cell $inst [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-}
-
-set gates [lmap inst [$block getInsts] {expr {[is_gate $inst] ? $inst : [continue]}}]
-set gate_count [llength $gates]
+# A gate drives at most 8 registers within 100 um, from their centroid. The
+# gate delay lies below the enable check's capture pin, so all of it counts
+# as skew: with 24 registers over 400 um it was 0.66 ns, here it is 0.41 ns
+# on average and 0.56 ns at most. Clones share the original's clock, enable
+# and test enable nets.
+set clone_size 8
+set clone_span [expr {100.0 * $units}]
+set gate_count 0
 set clone_count 0
-foreach inst $gates {
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} {
+        continue
+    }
+    incr gate_count
     set gated_net [[$inst findITerm GCLK] getNet]
     if {$gated_net eq "NULL"} {
         continue
     }
-    set pins {}
-    set nested 0
-    foreach iterm [$gated_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [centre_of [$iterm getInst]] x y
-            lappend pins [list $iterm $x $y]
-            if {[is_gate [$iterm getInst]]} {
-                set nested 1
-            }
-        }
-    }
+    set pins [input_pins $gated_net $inst]
     if {[llength $pins] == 0} {
         continue
     }
-    if {$nested} {
+    if {[lsearch -exact [lmap pin $pins {is_gate [[lindex $pin 0] getInst]}] 1] >= 0} {
         place_at_centroid $inst $pins
         continue
     }
-    set groups [split_group $pins]
+    set groups [split_group $pins $clone_size $clone_span]
     place_at_centroid $inst [lindex $groups 0]
     set index 0
     foreach group [lrange $groups 1 end] {
@@ -212,66 +236,113 @@ foreach inst $gates {
         }
         set net [new_net "[$gated_net getName]_clone$index"]
         [$clone findITerm GCLK] connect $net
-        foreach pin $group {
-            set iterm [lindex $pin 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
+        move_pins $group $net
         place_at_centroid $clone $group
         incr clone_count
     }
 }
 
-# Every sink of the clock port moves to the tap nearest in x. An SRAM clock
-# pin gets a clkbuf_16 of its own beside the tap, because the pins on the
-# outer strips made every rib tree reach 900 um north and south of the spine.
-set sinks {}
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk} {
-        lappend sinks $iterm
-    }
-}
-set macro_count 0
-foreach iterm $sinks {
-    set inst [$iterm getInst]
-    lassign [centre_of $inst] x y
-    set rib [nearest_rib $x]
-    $iterm disconnect
-    if {[[$inst getMaster] isBlock]} {
-        set box [$iterm getBBox]
-        set driver [odb::dbInst_create $block $clock_buffer clk_macro_$macro_count]
-        place_cell $driver [$box xMin] $spine_y
-        [$driver findITerm A] connect [lindex $tap_nets $rib]
-        set net [new_net clk_macro_$macro_count]
-        [$driver findITerm X] connect $net
-        $iterm connect $net
-        incr macro_count
-    } else {
-        $iterm connect [lindex $tap_nets $rib]
-    }
-}
-puts "clock trunk: $rib_count ribs in $section_count spine sections, [llength $sinks] sinks, $macro_count macro pin drivers, $gate_count gates and $clone_count clones"
-detailed_placement
-
-# CLOCK TREE
-# The builder makes the leaves under each tap and under each gate that
-# still drives more than a clone's share, and the whole ring clock tree. Its own rule is left off and the double-width rule goes onto the
-# trunk nets afterwards, because repair after the tree stops on the builder's
-# rule (ODB-0445).
-# A gated clock gets a tree only if it is listed. The names go as one plain
-# string, because a Tcl list would escape their brackets a second time.
-set leaf_roots [lmap net $tap_nets {$net getName}]
-lappend leaf_roots [[[$block findBTerm ring_clk] getNet] getName]
-foreach inst [$block getInsts] {
-    if {[is_gate $inst]} {
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net ne "NULL" && [llength [$net getITerms]] > $clone_size + 1} {
-            lappend leaf_roots [$net getName]
+# FREE REGISTERS
+# Registers without a gate sit behind a clkbuf_2 in clusters like the
+# clones', so that every register is one cell below the taps.
+set free_count 0
+foreach port {clk ring_clk} {
+    set net [[$block findBTerm $port] getNet]
+    set pins {}
+    foreach pin [input_pins $net $trunk] {
+        set inst [[lindex $pin 0] getInst]
+        if {![is_gate $inst] && ![[$inst getMaster] isBlock]} {
+            lappend pins $pin
         }
     }
+    if {[llength $pins] == 0} {
+        continue
+    }
+    foreach group [split_group $pins $clone_size $clone_span] {
+        set buffer [new_driver clkbuf_2 clk_free_$free_count]
+        move_pins $group [output_net $buffer]
+        [$buffer findITerm A] connect $net
+        place_at_centroid $buffer $group
+        incr free_count
+    }
 }
+
+# SRAM CLOCK PINS
+set macro_count 0
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set box [$iterm getBBox]
+    set driver [new_driver clkbuf_4 clk_macro_$macro_count]
+    set y [expr {[$box yMin] < $spine_y ? [$box yMax] + $step / 3 : [$box yMin] - $step / 3}]
+    place_cell $driver [$box xMin] $y
+    $iterm disconnect
+    $iterm connect [output_net $driver]
+    [$driver findITerm A] connect $root_net
+    incr macro_count
+}
+
+# RIBS AND TAPS
+# A rib's gates and buffers are cut by height into taps of 12, split again
+# where a tap would reach over 300 um, and the taps into groups of four, each
+# fed by a rib driver on the spine. The tree builder was tried under each rib
+# instead: it made two to four levels of uneven load, up to 0.44 pF on one
+# clkbuf_16, and 0.9 ns more insertion than these taps.
+set tap_size 12
+set tap_span [expr {300.0 * $units}]
+set taps_per_driver 4
+set rib_pins {}
+set sink_count 0
+foreach pin [input_pins $root_net $trunk] {
+    dict lappend rib_pins [nearest_rib [lindex $pin 1]] $pin
+    incr sink_count
+}
+set tap_count 0
+set rib_driver_count 0
+dict for {rib pins} $rib_pins {
+    set groups {}
+    foreach piece [cut_by_height $pins $tap_size] {
+        lappend groups {*}[split_group $piece $tap_size $tap_span]
+    }
+    set taps {}
+    foreach group $groups {
+        set tap [new_driver clkbuf_16 clk_tap_$tap_count]
+        move_pins $group [output_net $tap]
+        place_at_centroid $tap $group
+        lassign [centre_of $tap] x y
+        lappend taps [list [$tap findITerm A] $x $y]
+        incr tap_count
+    }
+    set index 0
+    foreach group [cut_by_height $taps $taps_per_driver] {
+        set driver [new_driver clkbuf_16 clk_rib_${rib}_$index]
+        foreach tap $group {
+            [lindex $tap 0] connect [output_net $driver]
+        }
+        [$driver findITerm A] connect [lindex $section_nets $rib]
+        place_cell $driver [lindex $rib_x $rib] [expr {$spine_y + (2 * $index - 1) * $step / 3}]
+        incr index
+        incr rib_driver_count
+    }
+}
+puts "clock trunk: $rib_count spine sections, $rib_driver_count rib drivers, $tap_count taps over $sink_count sinks; $gate_count gates and $clone_count clones, $free_count free register buffers, $macro_count SRAM pin drivers"
+
+# RING CLOCK
+# The builder roots its tree at the sinks' centre, which left a 0.56 ns slew
+# on the port net, so the port first drives a clkbuf_16 beside it.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_trunk [new_driver clkbuf_16 ring_clk_trunk]
+place_cell $ring_trunk [$ring_box xMin] [expr {[$ring_box yMin] - 2 * $step}]
+foreach pin [input_pins $ring_net ""] {
+    move_pins [list $pin] [output_net $ring_trunk]
+}
+[$ring_trunk findITerm A] connect $ring_net
+detailed_placement
+
 clock_tree_synthesis \
-    -clk_nets [join $leaf_roots " "] \
+    -clk_nets [[output_net $ring_trunk] getName] \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable \
     -macro_clustering_size 10 \
@@ -280,24 +351,31 @@ clock_tree_synthesis \
     -apply_ndr none
 
 # BALANCE
-# The builder balances a gate's clock pin against the free registers beside
-# it, never the registers behind the gate, so gated registers came out 1 to
-# 3 ns after free ones. Sinks are grouped here by the point where delay can
-# be added without moving another group: a gate's clock pin, or the top of a
-# subtree that reaches no gate. Gated groups are delayed to the latest gated
-# group. Free registers and macro pins are aimed half a gate delay earlier,
-# because they both launch into gate enables and capture from gated
-# registers. Delay is added as chains of clkbuf_4 cells, in two passes to
-# the targets of the first, since the pads' own load moves the latest group
-# by about 0.1 ns.
-set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+# Sinks are grouped by the point where delay can be added without moving
+# another group: a gate's clock pin, or the top of a subtree that reaches no
+# gate. Gated groups are delayed to a common target, the others half a gate
+# delay earlier: free registers, SRAM pins, and gated groups with a register
+# in the fan-in of a gate enable. Every enable check sees the whole gate
+# delay as skew, and a source that clocks early takes part of it back.
+# Delay is added as chains of clkbuf_4, in two passes to the targets of the
+# first, since the pads' own load moves the groups.
+#
+# On clk the target is the 95th percentile of the gated groups, and a pad is
+# added only for 70% of a step or more. The 99th percentile added 1,960 pads
+# and 0.03 ns of skew, the 85th left too many late groups and 0.12 ns more.
 set pad_delay 0.24
 set pad_count 0
 set targets {}
+set sources {}
 
-proc is_own_trunk {inst} {
+proc is_own_tree {inst} {
     set name [$inst getName]
-    return [expr {$name eq "clk_trunk" || [string match clk_spine_* $name] || [string match clk_rib_* $name] || [string match clk_macro_* $name]}]
+    foreach pattern {clk_trunk ring_clk_trunk clk_spine_* clk_rib_* clk_tap_* clk_macro_*} {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc mark_gate_feeds {} {
@@ -311,7 +389,7 @@ proc mark_gate_feeds {} {
         while {$net ne "NULL" && ![dict exists $gate_feeds $net]} {
             dict set gate_feeds $net 1
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [is_own_trunk [$driver getInst]] || [is_gate [$driver getInst]]} {
+            if {$driver eq "NULL" || [is_own_tree [$driver getInst]] || [is_gate [$driver getInst]]} {
                 break
             }
             set net [[[$driver getInst] findITerm A] getNet]
@@ -335,7 +413,7 @@ proc group_head {iterm} {
         if {[is_gate $inst]} {
             return [$inst findITerm CLK]
         }
-        if {[is_own_trunk $inst]} {
+        if {[is_own_tree $inst]} {
             return $head
         }
         set head [$inst findITerm A]
@@ -344,20 +422,18 @@ proc group_head {iterm} {
 }
 
 proc insert_pad {head} {
-    global block pad_master pad_count
+    global pad_count
     set box [$head getBBox]
-    set buffer [odb::dbInst_create $block $pad_master clk_pad_$pad_count]
-    place_cell $buffer [$box xMin] [$box yMin]
-    set net [new_net clk_pad_net_$pad_count]
+    set pad [new_driver clkbuf_4 clk_pad_$pad_count]
+    place_cell $pad [$box xMin] [$box yMin]
     incr pad_count
     set upper [$head getNet]
     $head disconnect
-    [$buffer findITerm A] connect $upper
-    [$buffer findITerm X] connect $net
-    $head connect $net
+    [$pad findITerm A] connect $upper
+    $head connect [output_net $pad]
 }
 
-proc rib_of {iterm} {
+proc rib_driver_of {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
@@ -380,10 +456,31 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc pad_early_groups {clock_name} {
-    global pad_delay targets
+# Clones share their enable net, so one look-up per net covers them all.
+proc find_enable_sources {} {
+    global block sources
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![is_gate $inst]} {
+            continue
+        }
+        set net [[$inst findITerm GATE] getNet]
+        if {$net eq "NULL" || [dict exists $nets $net]} {
+            continue
+        }
+        dict set nets $net 1
+        foreach cell [get_fanin -to [get_pins "[$inst getName]/GATE"] -startpoints_only -only_cells -flat] {
+            dict set sources [get_full_name $cell] 1
+        }
+    }
+    puts "enable sources: [dict size $sources] registers"
+}
+
+proc pad_early_groups {clock_name quantile rounding} {
+    global pad_delay targets sources
     mark_gate_feeds
     set arrivals {}
+    set source_heads {}
     foreach pin [all_registers -clock_pins -clock $clock_name] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [is_gate [$iterm getInst]]} {
@@ -393,74 +490,81 @@ proc pad_early_groups {clock_name} {
         if {$late eq "" || abs($late) > 1e6} {
             continue
         }
-        dict lappend arrivals [group_head $iterm] $late
+        set head [group_head $iterm]
+        dict lappend arrivals $head $late
+        if {[dict exists $sources [get_full_name [get_cells -of_objects $pin]]]} {
+            dict set source_heads $head 1
+        }
     }
 
     # gate delay from each gate's clock pin to its registers
     set gated {}
-    set free {}
+    set early {}
     set gate_delays {}
     dict for {head values} $arrivals {
         set average [mean $values]
-        if {[is_gate [$head getInst]]} {
-            dict set gated $head $average
-            set pin [get_pins "[[$head getInst] getName]/CLK"]
-            lappend gate_delays [expr {$average - [get_property $pin arrival_max_rise]}]
+        if {![is_gate [$head getInst]]} {
+            dict set early $head $average
+            continue
+        }
+        set pin [get_pins "[[$head getInst] getName]/CLK"]
+        lappend gate_delays [expr {$average - [get_property $pin arrival_max_rise]}]
+        if {[dict exists $source_heads $head]} {
+            dict set early $head $average
         } else {
-            dict set free $head $average
+            dict set gated $head $average
         }
     }
     if {![dict exists $targets $clock_name]} {
-        set gate_delay [mean $gate_delays]
-        set latest [tcl::mathfunc::max {*}[dict values $gated]]
-        dict set targets $clock_name [list $latest [expr {$latest - $gate_delay / 2}]]
+        set sorted [lsort -real [dict values $gated]]
+        set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+        dict set targets $clock_name [list $target [expr {$target - [mean $gate_delays] / 2}]]
     }
-    lassign [dict get $targets $clock_name] gated_target free_target
+    lassign [dict get $targets $clock_name] gated_target early_target
 
     set counts {}
-    foreach {groups target} [list $gated $gated_target $free $free_target] {
+    foreach {groups target} [list $gated $gated_target $early $early_target] {
         dict for {head average} $groups {
-            dict set counts $head [expr {max(0, int(($target - $average) / $pad_delay + 0.5))}]
+            dict set counts $head [expr {max(0, int(($target - $average) / $pad_delay + $rounding))}]
         }
     }
 
-    # Delay that every group of a rib needs goes in front of the rib's tap,
-    # so that it is shared and adds no derated path below the tap.
+    # Delay that every group of a rib driver needs goes in front of it, so
+    # that it is shared.
     set rib_counts {}
     dict for {head count} $counts {
-        set tap [rib_of $head]
-        if {$tap ne ""} {
-            dict set rib_counts $tap [expr {[dict exists $rib_counts $tap] ? min($count, [dict get $rib_counts $tap]) : $count}]
+        set driver [rib_driver_of $head]
+        if {$driver ne ""} {
+            dict set rib_counts $driver [expr {[dict exists $rib_counts $driver] ? min($count, [dict get $rib_counts $driver]) : $count}]
         }
     }
     set added 0
-    dict for {tap count} $rib_counts {
+    dict for {driver count} $rib_counts {
         for {set i 0} {$i < $count} {incr i} {
-            insert_pad [$tap findITerm A]
+            insert_pad [$driver findITerm A]
             incr added
         }
     }
     dict for {head count} $counts {
-        set tap [rib_of $head]
-        if {$tap ne ""} {
-            incr count -[dict get $rib_counts $tap]
+        set driver [rib_driver_of $head]
+        if {$driver ne ""} {
+            incr count -[dict get $rib_counts $driver]
         }
         for {set i 0} {$i < $count} {incr i} {
             insert_pad $head
             incr added
         }
     }
-    puts [format "balance %s: %d gated and %d free groups, gate delay %.3f ns, targets %.3f and %.3f ns, %d buffers added" \
-        $clock_name [dict size $gated] [dict size $free] [mean $gate_delays] $gated_target $free_target $added]
+    puts [format "balance %s: %d gated and %d early groups, gate delay %.3f ns, targets %.3f and %.3f ns, %d pads" \
+        $clock_name [dict size $gated] [dict size $early] [mean $gate_delays] $gated_target $early_target $added]
 }
 
+find_enable_sources
 foreach pass {1 2} {
     estimate_parasitics -placement
-    foreach clock_name {clk ring_clk} {
-        pad_early_groups $clock_name
-    }
+    pad_early_groups clk 0.95 0.3
+    pad_early_groups ring_clk 1.0 0.5
 }
-
 
 # TRUNK RULE
 # Every clock net above the last buffer level: driven by an input port, a

@@ -24,34 +24,41 @@ tee -append -file $stage_dir/before.rpt {report_tns -digits 3}
 tee -append -file $stage_dir/before.rpt {report_worst_slack -min -digits 3}
 
 # EDITS
-# Each routed net's pins and their places are recorded, so that every net
-# that the edits touch, including nets left behind by a removed buffer, loses
-# its old wire.
-proc pin_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
-    }
-    return [lsort $pins]
-}
-
 remove_fillers
 set before [dict create]
-set wired [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set wired [$net getName] [pin_signature $net]
-    }
 }
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+# HOLD DELAY CELLS
+# repair_timing stopped on some hold endpoints without adding a buffer
+# (RSZ-0064), so each endpoint still short of hold gets a delay cell at its
+# pin where its setup slack can take it. Up to three passes.
+set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set delay_count 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set short {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        set pin [get_property $path_end endpoint]
+        if {[get_property $pin slack_max] > 1.5} {
+            lappend short $pin
+        }
+    }
+    if {[llength $short] == 0} {
+        break
+    }
+    foreach pin $short {
+        incr delay_count
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+            -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+    }
+}
+puts "ECO: $delay_count hold delay cells"
 
 # Unchanged cells are locked, so only new and resized cells move.
 set changed 0
@@ -72,23 +79,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $wired $name] && [$net getWire] ne "NULL" && [pin_signature $net] ne [dict get $wired $name]} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
 global_connect
-global_route -end_incremental
-puts "ECO: $changed cells new or resized, $rerouted routed nets changed"
+# Congestion is left to detailed routing
+global_route -end_incremental -allow_congestion
+puts "ECO: $changed cells new or resized"
 
 # ROUTING
-if {$changed > 0 || $rerouted > 0} {
-    detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
-    tee -file $stage_dir/antenna.rpt {check_antennas}
+# The detailed router cannot read back some of its own wrong-way jogs
+# (DRT-1010, non-orthogonal wire) on a routed database, so after any edit
+# every signal wire goes and the design is routed again from the guides.
+if {$changed > 0} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    route_in_detail $stage_dir/drc.rpt
 }
+tee -file $stage_dir/antenna.rpt {check_antennas}
 tee -file $stage_dir/check_placement.rpt {check_placement -verbose}
 
 # REPORTS

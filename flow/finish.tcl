@@ -18,6 +18,24 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 global_connect
 tee -file $stage_dir/check_placement.rpt {check_placement -verbose}
 
+# NET NAMES
+# A Verilog module keeps nets and instances in one name space, so a net named
+# like an instance (the clock stage's clk_rib_N and clk_macro_N) is renamed.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set new_name ${name}_net
+    for {set index 1} {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {incr index} {
+        set new_name ${name}_net$index
+    }
+    $net rename $new_name
+    incr renamed
+}
+puts "nets renamed apart from instances: $renamed"
+
 # DATABASE, DEF AND NETLIST
 write_db $stage_dir/dfb.odb
 write_def $stage_dir/dfb.def

@@ -42,33 +42,30 @@ proc timing_summary {file} {
 estimate_parasitics -global_routing
 timing_summary $stage_dir/global_timing.rpt
 
+# ANTENNAS
+# Each iteration reroutes globally, so two are run here and the rest after
+# detailed routing. They come before the repair, because the diodes load the
+# nets: placed after it, they left 1,123 pins over the slew limit at sign-off.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+
 # REPAIR
-# On global-route parasitics, only where something fails, each followed by
-# legalization and an incremental reroute of the nets that moved.
-proc reroute_changed {} {
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::stage_dir/congestion_repair.rpt
-    estimate_parasitics -global_routing
-}
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-    repair_design -slew_margin 10 -cap_margin 10
-    reroute_changed
-}
+# On global-route parasitics, followed by legalization and an incremental
+# reroute of what changed. The slew margin covers the difference between the
+# flow's wire estimate and sign-off's extraction at the slow corner.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 20
 if {[sta::worst_slack_cmd max] < 0.0} {
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-    reroute_changed
 }
 if {[sta::worst_slack_cmd min] < 0.0} {
     repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-    reroute_changed
 }
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
 timing_summary $stage_dir/repaired_timing.rpt
 
-# ANTENNAS
-# Each iteration reroutes globally, so two are run here and the rest after
-# detailed routing.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 check_placement
 global_connect
 foreach entry $ruled_nets {

@@ -98,6 +98,11 @@ if {$ci_only} {
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 
+# PORT BUFFERS
+# Every port meets exactly one buffer, so the parent sees one known load or
+# driver. Clock ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
 # SRAM ADDRESS DRIVERS
 # Each switching addr and wmask pin gets its own strong buffer just outside the
 # halo, because the pins have a tight transition limit and long nets to them.

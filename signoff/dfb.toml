@@ -2,10 +2,15 @@ include = "signoff/dfb.limits.toml"
 design = "design.json"
 patience = 4
 
+# The ECO stage's output is signed off; -D stage=final reads the filled
+# database before it.
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/synth/dfb.v"
-odb = "build/eco/dfb.odb"
-gds = "build/eco/dfb.gds"
+odb = "build/$stage/dfb.odb"
+gds = "build/$stage/dfb.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
