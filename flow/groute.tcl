@@ -42,30 +42,37 @@ proc timing_summary {file} {
 estimate_parasitics -global_routing
 timing_summary $stage_dir/global_timing.rpt
 
-# ANTENNAS
-# Each iteration reroutes globally, so two are run here and the rest after
-# detailed routing. They come before the repair, because the diodes load the
-# nets: placed after it, they left 1,123 pins over the slew limit at sign-off.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
-
 # REPAIR
-# On global-route parasitics, followed by legalization and an incremental
-# reroute of what changed. The slew margin covers the difference between the
-# flow's wire estimate and sign-off's extraction at the slow corner.
+# On global-route parasitics, each step followed by legalization and an
+# incremental reroute of what moved. The slew margin covers the difference
+# between the flow's wire estimate and sign-off's extraction at the slow
+# corner, and the load of the antenna diodes added below: at 10% they left
+# 1,123 pins over the slew limit at sign-off.
+proc reroute_changed {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::stage_dir/congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 25
+reroute_changed
 if {[sta::worst_slack_cmd max] < 0.0} {
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+    reroute_changed
 }
 if {[sta::worst_slack_cmd min] < 0.0} {
     repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+    reroute_changed
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
-estimate_parasitics -global_routing
 timing_summary $stage_dir/repaired_timing.rpt
 
+# ANTENNAS
+# Each iteration reroutes globally, so two are run here and the rest after
+# detailed routing. Repair cannot follow them in this session, since the
+# parasitics are then inconsistent (EST-0104), so the repair above keeps a
+# slew margin for the diodes' load.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 check_placement
 global_connect
 foreach entry $ruled_nets {

@@ -81,6 +81,37 @@ gates and repair buffers, without macros.
      - 
      - 
 
+   * - place-3
+     - 153385c
+     - detailed placement at density 0.45, ideal clocks
+     - +0.541
+     - 0.000
+     - +0.179
+     - not routed
+     - not routed
+     - 62,371
+     - 0.583
+   * - cts-3
+     - 5498d17 (script)
+     - clock tree stage only, variants on place-3
+     - +0.111 (func)
+     - 
+     - +0.088 (fast)
+     - 
+     - 
+     - 
+     - 
+   * - route-3
+     - 153385c, finish 5498d17
+     - routed and filled, cts-2 script; whole sign-off run on it
+     - -0.929 (sign-off)
+     - 
+     - -1.460 (shift, sign-off)
+     - 0
+     - 0 (router and DRC deck)
+     - 76,426 (with taps)
+     - 0.600
+
 Records:
 
 * synth_sizing.rst: the lane count from the two syntheses.
@@ -92,3 +123,6 @@ Records:
 * cts_2.rst: the clock tree rework at its own stage.
 * route_2.rst: the detailed route that was stopped, and the plan for the
   next one.
+* cts_3.rst: the clock tree with taps under the ribs.
+* route_3.rst: the first routed database and the first whole sign-off
+  run, with the fixes that followed.

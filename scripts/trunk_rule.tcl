@@ -42,26 +42,47 @@ proc is_clock_stage {inst} {
     return [expr {[string match *clkbuf* $master] || [string match *clkinv* $master] || [string match *clkp* $master]}]
 }
 
-set trunks {}
-foreach net [$block getNets] {
-    set driven 0
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            set driven 1
-        }
+# The clock network is traced from the clock ports through clock buffers,
+# inverters and gates, since the resizer also uses clkbuf cells on data nets.
+set clock_ports [option TRUNK_CLOCK_PORTS "clk ring_clk"]
+set stage_pins {A {X Y} CLK GCLK}
+set queue {}
+foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "clock port $port not found"
     }
+    lappend queue [$bterm getNet]
+}
+set visited [dict create]
+set trunks {}
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $visited [$net getName]]} {
+        continue
+    }
+    dict set visited [$net getName] 1
     set drives_stage 0
     foreach iterm [$net getITerms] {
-        if {![is_clock_stage [$iterm getInst]]} {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || ![is_clock_stage $inst] || ![dict exists $stage_pins $pin]} {
             continue
         }
-        if {[$iterm isOutputSignal]} {
-            set driven 1
-        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-            set drives_stage 1
+        set output "NULL"
+        foreach name [dict get $stage_pins $pin] {
+            if {[$inst findITerm $name] ne "NULL"} {
+                set output [$inst findITerm $name]
+            }
         }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set drives_stage 1
+        lappend queue [$output getNet]
     }
-    if {$driven && $drives_stage} {
+    if {$drives_stage} {
         lappend trunks $net
     }
 }

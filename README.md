@@ -7,41 +7,55 @@ covariance from every fourth cell, and solves new MVDR weights in FP32
 between CPIs. It is one flat sky130hd block with nine SRAM macros,
 closed at 75 MHz at an end-of-life timing grade.
 
-![placed layout](runs/place/dfb_placed.png)
+![routed layout](runs/route_3/dfb_routed.png)
 
-The block is **not signed off**. The RTL, testbench and model are
-complete, and the design is placed and meets the placement timing bar.
-Scan chains are stitched and a designed clock tree is built, but it
-misses its skew and insertion limits, and detailed routing has not
-converged yet, so there is no GDS and no whole sign-off run. Open items
-stand in signoff/pending.
+The block is **not signed off**. It is routed to a GDS that passes the
+kit's DRC and LVS decks, and the first whole sign-off run (route-3) passed
+25 of its checks. It failed on setup (-0.929 ns on solver operand reads),
+shift-mode hold and reset removal, data slew, clock-pin slew, and on
+unbuffered ports. Clock skew and insertion still miss their limits.
+The flow fixes for these are committed and have not yet completed a
+routed run. Open items stand in signoff/pending.
 
 ## Targets
 
-Placement figures are from place-1 at commit 1630b25, clock-tree
-figures from cts-2 at commit e2e9b7f, bench figures from the workload run
-at 1630b25 (the RTL has not changed since 5043e17). The runs are
-described in runs/.
+Figures from route-3, commit 153385c (flow to detailed route, finish
+script of 5498d17), by `signoff run signoff/dfb.toml -D stage=final`
+and the project's own checks on that database; the clock-tree study
+cts-3 used placement parasitics. Bench figures are from the workload run
+of the same sign-off run. The runs are described in runs/.
 
 | target (statement of work, section 5) | limit | measured | run |
 |---|---|---|---|
-| setup slack, func, slow corner | >= 0 ns | +1.039 ns placed, ideal clocks | place-1 |
-| hold slack, slow corner | >= 0 ns | +0.210 ns placed, ideal clocks | place-1 |
-| hold slack, fast corner, func | >= 0 ns | +0.075 ns after the clock tree, no parasitics | cts-2 |
-| setup slack, func, after the clock tree | >= 0 ns | +0.461 ns, no parasitics | cts-2 |
-| setup slack, shift mode | >= 0 ns | not measured | |
-| clock skew | <= 0.6 ns | clk 1.488 ns, ring_clk 0.909 ns (missed) | cts-2 |
-| insertion delay | <= 3.5 ns | clk 4.349 ns (missed), ring_clk 2.541 ns | cts-2 |
-| transition, data and clock | 1.0 / 0.5 ns | no violation after placement repair | place-1 |
-| clock trunks under the double-width rule | 100% | not measured | |
-| cycles per range cell | <= 32 | 32 | bench workload |
-| latency, last beat to last output | <= 48 cycles | 26 | bench workload |
-| solve cycles per region | <= 6,144 | 3,621 | bench workload |
-| utilization | 46% | 45.8% placed | place-1 |
-| static IR drop per rail | <= 3% | not measured | |
+| setup slack, func, slow corner | >= 0 ns | -0.929 ns, 19 endpoints (missed) | route-3 |
+| hold slack, func, slow and fast | >= 0 ns | +0.010 ns slow, +0.091 ns fast | route-3 |
+| setup slack, shift | >= 0 ns | +12.102 ns | route-3 |
+| hold slack, shift | >= 0 ns | -1.460 ns, 210 endpoints (missed) | route-3 |
+| clock skew | <= 0.6 ns | clk 1.213 ns by sign-off (missed); 0.848 ns with the new tree on placement parasitics | route-3, cts-3 |
+| insertion delay | <= 3.5 ns | clk 4.047 ns by sign-off (missed); 3.417 ns with the new tree on placement parasitics | route-3, cts-3 |
+| transition, data | 1.0 ns | 1,124 pins over at the slow corner (missed) | route-3 |
+| transition, clock | 0.5 ns; sign-off 150 ps at typical | 485 ps at typical (missed) | route-3 |
+| clock trunks under the double-width rule | 100% | 83.1% of the trunk length (missed) | route-3 |
+| cycles per range cell | <= 32 | 32 | route-3 bench |
+| latency, last beat to last output | <= 48 cycles | 26 | route-3 bench |
+| solve cycles per region | <= 6,144 | 3,621 | route-3 bench |
+| utilization | 46% | 47.1% routed | route-3 |
+| static IR drop per rail | <= 3% | 0.44% | route-3 |
+| DRC and LVS | clean | clean | route-3 |
 
-Lane count 2. Synthesized cells 56,591 at two lanes (71,326 at four);
-placed cells 62,029 without taps (115,592 with them).
+Lane count 2. Synthesized cells 56,582 at two lanes; 76,426 placed cells
+with taps, 0.600 mm2 of standard cells. Power on the workload 138 mW,
+108 mW of it in the SRAMs.
+
+## RTL freeze
+
+The RTL is frozen at commit 5043e17: no file under rtl/ has changed since,
+and later commits changed only the testbench, the flow and the documents.
+The outline joins the limits with it: die 3283.02 x 2061.76 um
+(6.769 mm2, core 3262.78 x 2040.00 um), from a core sized for 46% and an
+aspect ratio of 1.6, with a routed standard-cell area of 0.600 mm2
+(route-3). The die area is a goal in signoff/dfb.toml. From this commit on, CI runs coverage with the other
+function checks.
 
 ## What is closed and what is open
 
@@ -49,36 +63,37 @@ Closed:
 
 - Specification (doc/plan.rst), interface (doc/interface.rst), design
   review table (doc/design_review.rst) and integration notes.
-- Bit-exact reference model and the eleven test cases it writes.
+- Bit-exact reference model and the twelve test cases it writes.
 - RTL of every unit at full size, with clock gates, wrappers and scan
-  ports.
-- Testbench: all twelve runs pass on the RTL; coverage and mutants pass
-  their bars (five survivors, listed in runs/function.rst).
-- Flow through placement, with the grade set-up script, SDC for the func
-  and shift modes, floorplan check, and the early sign-off run, which
-  passes (PARTIAL, its best verdict).
-- Scan stitching into eight chains of 988 and 989 flops with four lockup
-  latches, and the scripts for the clock tree, routing, finish, ECO and
-  `make signoff`, with the own skew and insertion, trunk-rule and scan
-  shift checks (each seen to fail on a bad input).
+  ports; frozen.
+- Testbench: all twelve runs pass on the RTL and on the synthesized and
+  final netlists (gatesim); coverage passes (98.6% of lines, 96.9% of
+  branches) and every drawn mutant is caught (30 of 30, 20 of 20).
+- Flow from synthesis to GDS, each stage a script with its database:
+  scan stitching, designed clock tree, global route, detailed route with
+  antenna rounds, fill and GDS, and an ECO stage. The hand-off views
+  stage (flow/views.tcl) has not run yet.
+- On route-3: equivalence, RTL match, structure, placement, grid,
+  routing, antennas, power, IR drop, DRC and LVS pass at sign-off; the
+  scan shift simulation passes on the final netlist.
 
 Open:
 
-- Clock skew and insertion delay (runs/cts_2.rst). The worst pairs are
-  clock-gate enable checks, which may call for enables registered on the
-  free clock, an RTL change.
-- Detailed routing, which stopped at 58,085 violations after three
-  iterations with the logic packed into the middle of the band
-  (runs/route_2.rst gives the plan), and so fill, GDS and the ECO stage.
-  The ECO script has not completed a run.
-- The whole `signoff run` in both modes, gate-level simulation,
-  equivalence, crossings, power and IR drop, DRC and LVS.
-- The trunk-rule share and the scan shift simulation on a final netlist.
-- The SRAM LEFs carry no antenna gate area, so nets into the macros are
-  not protected by the flow's antenna repair yet.
-- RTL freeze and the outline's goal on die area.
-- The five surviving mutants (runs/function.rst).
-
+- Setup at the slow corner, shift hold and reset removal, data slew,
+  clock-pin slew and port buffers, as above. The flow now buffers every
+  port, keeps shift-mode hold and reset removal in its own timing, and
+  repairs with a slew margin for the antenna diodes (runs/route_3.rst);
+  no routed run has shown the result yet.
+- Clock skew and insertion. The tree of cts-3 meets insertion and the
+  ring clock's skew on placement parasitics; clk skew stays near 0.85 ns,
+  set by the gate delay that every clock-gate enable check counts as
+  skew. Below 0.6 ns needs enables registered beside their gates, an RTL
+  change after the freeze.
+- The trunk rule share (83.1%).
+- The ECO stage: its first run stopped in the detailed router
+  (DRT-1010); the revised script, which routes the design again after an
+  edit, has not run.
+- runs/signoff.csv, which a whole run with --record writes.
 ## Building
 
 The repository builds from its own checkout with the installed tools:
@@ -89,13 +104,14 @@ platform files at `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the four-state check, the flow through global placement with its checks, and `signoff run --early` on that database |
-| `make` | synthesis, floorplan, power grid and placement, then the floorplan check |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, the flow through global placement with its checks, and `signoff run --early` on that database |
+| `make` | every result: synthesis to GDS, the ECO stage and the hand-off views (Liberty and SPEF at each corner, LEF abstract, SDC), then the floorplan check |
 | `make synth-lanes4` | the four-lane synthesis for the sizing record |
 | `make early` | the early sign-off run on the placed database |
 | `make xcheck` | the four-state check of the control outputs after reset |
-| `make gds` | scan, clock tree, routing and finish (does not complete yet) |
-| `make signoff` | GDS, the whole sign-off run and the own checks |
+| `make gds` | scan, clock tree, global and detailed routing, fill and GDS |
+| `make eco` | the ECO stage on the filled database (ECO_SPEF may name sign-off's slow parasitics) |
+| `make signoff` | GDS, ECO, the whole sign-off run and the own checks (skew and insertion, trunk rule, scan shift) |
 | `make cases` | rewrites tests/cases from the model |
 
 `build/` holds every result. THREADS (default 8) pins the thread count,
