@@ -31,8 +31,8 @@ of the same sign-off run. The runs are described in runs/.
 | hold slack, func, slow and fast | >= 0 ns | +0.010 ns slow, +0.091 ns fast | route-3 |
 | setup slack, shift | >= 0 ns | +12.102 ns | route-3 |
 | hold slack, shift | >= 0 ns | -1.460 ns, 210 endpoints (missed) | route-3 |
-| clock skew | <= 0.6 ns | clk 1.213 ns by sign-off (missed); 0.848 ns with the new tree on placement parasitics | route-3, cts-3 |
-| insertion delay | <= 3.5 ns | clk 4.047 ns by sign-off (missed); 3.417 ns with the new tree on placement parasitics | route-3, cts-3 |
+| clock skew | <= 0.6 ns | clk 1.597 ns, ring_clk 0.889 ns, own check on sign-off's slow parasitics (missed); clk 0.848 ns, ring_clk 0.592 ns with the new tree on placement parasitics | route-3, cts-3 |
+| insertion delay | <= 3.5 ns | clk 5.082 ns, ring_clk 3.052 ns, own check (missed); clk 3.417 ns with the new tree on placement parasitics | route-3, cts-3 |
 | transition, data | 1.0 ns | 1,124 pins over at the slow corner (missed) | route-3 |
 | transition, clock | 0.5 ns; sign-off 150 ps at typical | 485 ps at typical (missed) | route-3 |
 | clock trunks under the double-width rule | 100% | 83.1% of the trunk length (missed) | route-3 |
@@ -42,6 +42,10 @@ of the same sign-off run. The runs are described in runs/.
 | utilization | 46% | 47.1% routed | route-3 |
 | static IR drop per rail | <= 3% | 0.44% | route-3 |
 | DRC and LVS | clean | clean | route-3 |
+
+Skew and insertion are those of scripts/clock_skew.tcl over every
+register and macro clock pin; sign-off's own figures, over registers
+only, are 1.213 ns and 4.047 ns on route-3.
 
 Lane count 2. Synthesized cells 56,582 at two lanes; 76,426 placed cells
 with taps, 0.600 mm2 of standard cells. Power on the workload 138 mW,
