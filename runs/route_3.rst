@@ -140,6 +140,10 @@ repair.
 
 Own checks on the same database:
 
+* scripts/clock_skew.tcl with sign-off's slow-corner SPEF: clk insertion
+  5.082 ns and skew 1.597 ns (launch ``u_core_reset.stage2`` at 4.762 ns,
+  capture at the clock pin of ``u_cpi_ctrl.u_config_gate.u_cell_clone5`` at
+  3.077 ns), ring_clk insertion 3.052 ns and skew 0.889 ns. All three miss.
 * scripts/scan_shift.py on the final netlist: 8 chains of 988 and 989
   flops, SCAN SHIFT PASSED.
 * scripts/trunk_rule.tcl: 83.1% of the trunk length on met3/met4 with
