@@ -95,14 +95,79 @@ proc grade::create_clock_ndr {{name clock_double}} {
     return $name
 }
 
+# SRAM SLOW-CORNER SCALE
+# The SRAMs have a typical view only, so their delays and checks at the slow
+# corner are scaled by the ratio of the kit's own cells between the two
+# corners, before OCV and aging. The ratio is the mean over a few gates of
+# their first rise and fall delay tables, read at 0.1 ns and 10 fF.
+proc grade::interpolate {axis value} {
+    set last [expr {[llength $axis] - 2}]
+    for {set i 0} {$i < $last && [lindex $axis [expr {$i + 1}]] < $value} {incr i} {}
+    set low [lindex $axis $i]
+    set high [lindex $axis [expr {$i + 1}]]
+    return [list $i [expr {($value - $low) / ($high - $low)}]]
+}
+
+proc grade::table_delay {text cell table slew load} {
+    set start [string first "cell (\"sky130_fd_sc_hd__$cell\")" $text]
+    if {$start < 0} {
+        error "grade: cell $cell not found"
+    }
+    set at [string first "$table (" $text $start]
+    set end [string first "\}" $text $at]
+    if {$at < 0 || $end < 0} {
+        error "grade: no $table table for $cell"
+    }
+    set body [string range $text $at $end]
+    if {![regexp {index_1\("([^"]*)"\).*index_2\("([^"]*)"\).*values\((.*)\)} $body -> index_1 index_2 values]} {
+        error "grade: cannot read the $table table of $cell"
+    }
+    set rows {}
+    foreach row [regexp -all -inline {"[^"]*"} $values] {
+        lappend rows [lmap entry [split [string trim $row {"}] ,] {string trim $entry}]
+    }
+    lassign [grade::interpolate [lmap entry [split $index_1 ,] {string trim $entry}] $slew] row row_part
+    lassign [grade::interpolate [lmap entry [split $index_2 ,] {string trim $entry}] $load] column column_part
+    set corner_values {}
+    foreach r [list $row [expr {$row + 1}]] {
+        foreach c [list $column [expr {$column + 1}]] {
+            lappend corner_values [lindex $rows $r $c]
+        }
+    }
+    lassign $corner_values v00 v01 v10 v11
+    set low [expr {$v00 + ($v01 - $v00) * $column_part}]
+    set high [expr {$v10 + ($v11 - $v10) * $column_part}]
+    return [expr {$low + ($high - $low) * $row_part}]
+}
+
+proc grade::sram_slow_scale {} {
+    set folder $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+    foreach corner {ss_100C_1v60 tt_025C_1v80} {
+        set handle [open $folder/sky130_fd_sc_hd__$corner.lib]
+        set text($corner) [read $handle]
+        close $handle
+    }
+    set ratios {}
+    foreach cell {inv_2 buf_2 nand2_2 nor2_2 and2_2} {
+        foreach table {cell_rise cell_fall} {
+            set slow [grade::table_delay $text(ss_100C_1v60) $cell $table 0.1 0.01]
+            set typical [grade::table_delay $text(tt_025C_1v80) $cell $table 0.1 0.01]
+            lappend ratios [expr {$slow / $typical}]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$ratios] / [llength $ratios]}]
+}
+
 # DERATES AND LIMITS
 proc grade::apply {} {
     variable sram_masters
 
+    set sram_scale 1.0
     if {[grade::role] eq "slow"} {
         # 5% OCV times the 8% end-of-life aging
         set cell_late 1.134
-        set sram_late 1.188
+        set sram_scale [grade::sram_slow_scale]
+        set sram_late [expr {$sram_scale * 1.05 * 1.08}]
     } else {
         set cell_late 1.05
         set sram_late 1.10
@@ -123,6 +188,7 @@ proc grade::apply {} {
     }
     set_timing_derate -cell_delay -late $sram_late $sram_cells
     set_timing_derate -cell_delay -early 0.90 $sram_cells
+    set_timing_derate -cell_check -late $sram_scale $sram_cells
 
     set_max_transition 1.0 [current_design]
     set_max_transition -clock_path 0.5 [all_clocks]
