@@ -131,3 +131,56 @@ run that covers it. Bench runs are named as in design.json.
      - The plan gives 33,500 synthesized and about 38,000 placed cells
        at two lanes.
      - synthesis record in runs/
+
+A second reading of the plan, again with concrete cases and no runs,
+gave four more. Each was put to a directed test or a timing check on the
+design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - The weight sets swap while the closing CPI's last cell is still in
+       the lanes (or held by filt_ready), and the solver's first writes
+       then meet the lanes' reads on port 0.
+     - held already
+     - The CPI start already waits for the lanes to finish their weight
+       reads (lanes_idle). No change.
+     - bench commit_sof (last_cell case: the next sof right behind the
+       last cell, region 0 untrained, and a 5,000-cycle filt_ready stall);
+       seen to fail on a copy without the lanes_idle condition
+   * - R14
+     - The SRAMs' typical view, scaled by 1.10 x 1.08 at the slow corner,
+       signs off reads at nearly typical speed, while the kit's cells
+       slow by 1.6 times between the corners.
+     - serious
+     - The set-up script measures the kit's slow-to-typical ratio (1.637)
+       and applies it to SRAM delays and checks before OCV and aging
+       (1.856 late).
+     - sign-off slack at the slow corner
+   * - R15
+     - A ring reset close to the core's capture of a configuration gives
+       it a mixture of new and default bits; status under a core reset
+       likewise.
+     - held already
+     - The held registers of both crossings have no reset and load only
+       while the handshake is idle. The plan now states that a cut
+       transfer reaches the core whole or not at all and the defaults
+       always follow.
+     - bench reset_ring (ring_sweep case: ring resets at 17 points around
+       the capture edge) and reset_both (status reads under each reset)
+   * - R16
+     - A core reset makes the ring station send its shadow registers,
+       so uncommitted writes (N = 4,096 without boundaries) take effect.
+     - serious
+     - The held set is loaded only by a commit, and a core's request
+       alone resends it, so the core gets the last committed set.
+     - bench reset_core (an uncommitted CELLS write before the reset);
+       failed with 688 mismatched outputs before the fix
+

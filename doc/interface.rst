@@ -321,7 +321,9 @@ Resets
      - clears the core: counters, pipelines, queue, solver, trained
        flags and status. The core then writes the DFT weights into both
        sets and requests the configuration, which it applies on arrival
-       (STATUS.applied stays clear); stream_ready rises when both are
+       (STATUS.applied stays clear). The configuration sent is the set
+       as of the last commit; ring writes made since then stay pending
+       until the next commit. stream_ready rises when both are
        done, at the 1,593rd rising clk edge after rst_n rises, provided
        the configuration has arrived by then (it has unless ring_rst_n
        is held low for most of that time), and beats are discarded

@@ -358,12 +358,19 @@ the synchronized request and applies it at its next CPI start. Status
 crosses back the same way, continuously.
 
 After a core reset the core raises a level request for the whole set, and
-the ring station answers it with a transfer. After a ring reset the
-shadow registers return to their reset values and a commit is raised, so
-the core applies the defaults at its next CPI start. The other domain
-keeps running in both cases. The ring station starts a transfer only when
-the synchronized acknowledge is low, so a handshake cut by a reset of
-either side completes or restarts cleanly.
+the ring station answers it with a transfer of the set as of the last
+commit (the defaults if none since a ring reset). The held registers are
+loaded only by a commit, so ring writes made since then stay in the
+shadow registers until the next commit. After a ring reset the shadow
+registers return to their reset values and a commit is raised, so the
+core applies the defaults at its next CPI start. The other domain keeps
+running in both cases. The ring station starts a transfer only when the
+synchronized acknowledge is low, so a handshake cut by a reset of either
+side completes or restarts cleanly. A transfer cut by a ring reset
+reaches the core whole or not at all, and the transfer of the defaults
+always follows it, so every CPI that starts after COMMIT bit 0 reads 0
+again runs on the defaults. A CPI that starts earlier runs on its
+previous set or on the cut set, never on a mixture.
 
 Resets
 ------

@@ -377,6 +377,28 @@ def reset_both():
     return case
 
 
+def last_cell():
+    case = Case("last_cell", 113)
+    cells = 16
+    bounds = ((0, 0, 0, 0, 0), (0, 0, 0, 0, 0))
+    clutter_map = {5: (4000.0, 0.1), 11: (3000.0, -0.2)}
+    case.configure(settings(cells, *bounds, load_factor=0.01, load_floor=16.0))
+    for _ in range(5):
+        case.cpi(scene(case.rng, cells, bounds, 64.0, clutter_map,
+                       random_targets(case.rng, 2 * cells, 4, 200.0, 1500.0)))
+    return case
+
+
+def ring_sweep():
+    case = Case("ring_sweep", 114)
+    defaults = (model.DEFAULT_BOUNDS, model.DEFAULT_BOUNDS)
+    case.configure(DEFAULT_SETTINGS)
+    for _ in range(16):
+        case.cpi(scene(case.rng, 8192, defaults, 64.0, {0: (3000.0, 0.15)},
+                       random_targets(case.rng, 12, 2, 200.0, 1500.0), count=12))
+    return case
+
+
 def power_sample(power):
     """(I, Q) whose rounded covariance product (I^2 + Q^2 + 1024) >> 11 is power."""
     low, high = power * 2048 - 1024, power * 2048 + 1023
@@ -446,7 +468,7 @@ def ties():
 
 
 BUILDERS = (workload, sof_mid, short, big_n, zero_noise, clutter_tones, trained_once,
-            commit_sof, reset_core, reset_ring, reset_both, ties)
+            commit_sof, reset_core, reset_ring, reset_both, ties, last_cell, ring_sweep)
 
 README = """\
 Test cases
@@ -536,6 +558,17 @@ Cases
        2^-14 ulp above one in the next, so that the rounding decides
        between a solved region and a zero pivot. The zero_noise run
        streams it after zero_noise.
+   * - last_cell
+     - every boundary 0, so region 0 is never trained and its DFT weights
+       are the solver's first writes; regions 5 and 11 carry clutter. The
+       commit_sof run streams it after commit_sof, with the last cell of
+       each CPI sent once the solver is idle and the next sof right behind
+       it, and filt_ready held low over the last cell of CPI 3
+   * - ring_sweep
+     - sixteen CPIs of 12 cells with the reset values. The reset_ring run
+       streams it after reset_ring and, before each sof from CPI 1 on,
+       commits a different set and cuts its transfer with a ring reset,
+       at a new clk phase each time, so each CPI must use the defaults
 
 In reset_ring the cfg lines with when = 2 write the reset values and a
 COMMIT. The ring reset is pulsed during CPI 1 and must commit the same set,

@@ -28,6 +28,7 @@ module dfb_cfg_xfer (
   logic         want;
   logic         ack_ring;
   logic         want_ring;
+  logic         start;
   logic         req_core;
   logic         ring_run;
   logic         held_clk;
@@ -64,13 +65,15 @@ module dfb_cfg_xfer (
     end
   end
 
-  assign taken = ring_run & (commit | want_ring) & ~req & ~ack_ring;
+  // A core's request alone resends the held set, which is the last committed one
+  assign start = ring_run & (commit | want_ring) & ~req & ~ack_ring;
+  assign taken = start & commit;
   assign busy = want_ring | req | ack_ring;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       req <= 1'b0;
-    end else if (taken) begin
+    end else if (start) begin
       req <= 1'b1;
     end else if (ack_ring) begin
       req <= 1'b0;
@@ -85,7 +88,8 @@ module dfb_cfg_xfer (
     .gclk    (held_clk)
   );
 
-  // No reset here, so a ring reset never moves data that the core may be sampling
+  // No reset here, so a ring reset never moves data that the core may be sampling.
+  // Loaded only by a commit, so uncommitted ring writes never reach the core.
   always_ff @(posedge held_clk) begin
     held_cells_m1 <= ring_cells_m1;
     held_bounds <= ring_bounds;

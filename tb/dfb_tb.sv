@@ -808,9 +808,38 @@ module dfb_tb;
     discard_done = 1'b1;
   endtask
 
+  // LAST CELL AT A SWAP
+
+  // Longer than the solve of one trained region, so that a swap taken during the stall
+  // reaches the solver's adaptive writes as well as the DFT writes of untrained regions
+  localparam int FILT_STALL_CYCLES = 5000;
+
+  task automatic wait_solver_idle();
+    logic [31:0] value;
+    stream_valid = 1'b0;
+    value = 32'h80;
+    for (int poll = 0; poll < 20000 && value[7]; poll++)
+      ring_read(ADDR_STATUS, value);
+    if (value[7])
+      report_error("solver still busy before the last cell of a CPI");
+    stream_idle(1);
+  endtask
+
+  task automatic hold_filt_ready(int cycles);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    filt_ready = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(DRIVE_DELAY);
+    filt_ready = 1'b1;
+  endtask
+
   // CASE STREAM
 
   int     skip_cfg_cpi = -1;                // cfg lines of this CPI are not written
+  bit     settle_last_cell = 1'b0;          // last cell of a CPI waits for an idle solver
+  int     stall_last_cell_cpi = -1;         // filt_ready low over the last cell of this CPI
+  bit     ring_sweep_on = 1'b0;             // cut a transfer by a ring reset before each sof
   int     ring_reset_cpi = -1;              // ring reset in the CPI before this one
   bit     ring_reset_flow_done = 1'b0;
   longint first_beat_prev = 0;
@@ -820,6 +849,7 @@ module dfb_tb;
     int  cpi;
     int  position;
     int  ring_reset_beat;
+    int  cpi_end;
     bit  taken;
 
     cpi = -1;
@@ -836,8 +866,21 @@ module dfb_tb;
         stream_valid = 1'b0;
         if (cpi == ring_reset_cpi)
           wait (ring_reset_flow_done);
+        if (ring_sweep_on && cpi >= 1)
+          cut_transfer(cpi - 1);
         if (cpi != skip_cfg_cpi)
           apply_cfg(cpi);
+        cpi_end = (cpi + 1 < cpi_total) ? sof_beat[cpi + 1] : beat_total;
+      end
+
+      // Last cell of the CPI, with the next sof right behind it
+      if (position % 8 == 0 && beat + 8 == cpi_end) begin
+        if (settle_last_cell)
+          wait_solver_idle();
+        if (cpi == stall_last_cell_cpi)
+          fork
+            hold_filt_ready(FILT_STALL_CYCLES);
+          join_none
       end
 
       if (beat == ring_reset_beat)
@@ -893,14 +936,14 @@ module dfb_tb;
       report_error($sformatf("STATUS reads %h under rst_n, after a ready core", value));
   endtask
 
-  task automatic core_reset_pulse();
+  task automatic core_reset_pulse(real low_ns = RESET_LOW_NS);
     rst_n = 1'b0;
     stream_valid = 1'b0;
     stream_sof = 1'b0;
     fork
       status_in_reset();
     join_none
-    #(RESET_LOW_NS);
+    #(low_ns);
     rst_n = 1'b1;
     last_progress = cycle_count;
     start_discard_beat();
@@ -966,8 +1009,34 @@ module dfb_tb;
     cycles = int'(ring_slot - start);
   endtask
 
+  // Copies that reach the ring under rst_n must be whole copies of the snapshot taken before it
+  localparam real SNAPSHOT_LOW_NS = 1000.0;
+
+  int snapshot_reads = 0;
+
+  task automatic check_status_snapshot(logic [31:0] snapshot [3], string where);
+    logic [31:0] value;
+    int          addr;
+    for (int read = 0; read < 6; read++) begin
+      addr = ADDR_STATUS + read % 3;
+      ring_read(addr, value);
+      if (rst_n)
+        return;
+      snapshot_reads++;
+      if (value !== snapshot[read % 3])
+        report_error($sformatf("register %02h reads %h under rst_n, %h before it (%s)",
+                               addr, value, snapshot[read % 3], where));
+    end
+  endtask
+
   task automatic commit_and_reset(bit core_side, int offset);
     logic [31:0] value;
+    logic [31:0] snapshot [3];
+    if (core_side) begin
+      repeat (30) @(negedge ring_clk);
+      for (int index = 0; index < 3; index++)
+        ring_read(ADDR_STATUS + index, snapshot[index]);
+    end
     ring_write(ADDR_CELLS, 32'd100 + offset);
     ring_write(3, 32'd7 + offset);
     ring_write(ADDR_COMMIT, 32'd1);
@@ -977,7 +1046,10 @@ module dfb_tb;
       @(posedge clk);
       repeat (offset) @(posedge clk);
       #(clk_period_ns * 0.3);
-      core_reset_pulse();
+      fork
+        core_reset_pulse(SNAPSHOT_LOW_NS);
+        check_status_snapshot(snapshot, $sformatf("core reset at clk offset %0d", offset));
+      join
       wait (discard_done);
       wait_commit_clear($sformatf("core reset at clk offset %0d of a transfer", offset));
       wait_core_ready($sformatf("core reset at clk offset %0d of a transfer", offset));
@@ -992,6 +1064,48 @@ module dfb_tb;
       wait_commit_clear($sformatf("ring reset at ring offset %0d of a transfer", offset));
       wait_core_ready($sformatf("ring reset at ring offset %0d of a transfer", offset));
     end
+  endtask
+
+  // A set unlike the defaults in every field is committed, and a ring reset cuts its transfer.
+  // The ring reset commits the defaults behind it, so the next CPI must run on the defaults
+  // whether or not the cut set reached the core.
+  localparam real REQUEST_RISE_NS = 25.5;
+  localparam int  CUT_PHASES = 15;
+
+  realtime clk_rise_time = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  task automatic cut_transfer(int phase);
+    real     offset;
+    realtime target;
+    ring_write(ADDR_CELLS, 32'd5);
+    for (int index = 0; index < 5; index++) begin
+      ring_write(3 + index, 32'd2 + index);
+      ring_write(8 + index, 32'd1 + index);
+    end
+    ring_write(13, 32'h3f00_0000);
+    ring_write(ADDR_LOAD_FLOOR, 32'h461c_4000);
+    ring_write(ADDR_COMMIT, 32'd1);
+
+    // The request rises at the ring_clk edge after the one that took the COMMIT frame, 25 ns
+    // from here. Its first synchronizer stage samples it at the next clk edge and the core takes
+    // the set two edges later, so the reset walks from half a clk period before the first edge
+    // to half a period after the third, with two more points just either side of the third.
+    #(REQUEST_RISE_NS);
+    case (phase)
+      CUT_PHASES - 2: offset = 2.0 * clk_period_ns - 0.1;
+      CUT_PHASES - 1: offset = 2.0 * clk_period_ns + 0.1;
+      default:        offset = (phase - 2) * clk_period_ns / 4.0;
+    endcase
+    target = clk_rise_time + clk_period_ns + offset;
+    if (target > $realtime)
+      #(target - $realtime);
+    $display("ring reset at %t, %.2f clk periods from the first clk edge after the request",
+             $realtime, offset / clk_period_ns);
+    ring_reset_pulse();
+    wait_commit_clear($sformatf("ring reset at phase %0d of a transfer", phase));
   endtask
 
   // CPI COUNT MONITOR
@@ -1161,6 +1275,8 @@ module dfb_tb;
       "reset_core": begin
         apply_cfg(0);
         training_across_reset();
+        // A new N is written but never committed, so the core must come back with the old set
+        ring_write(ADDR_CELLS, 32'd4095);
         fork
           random_traffic();
         join_none
@@ -1194,6 +1310,21 @@ module dfb_tb;
         check_outputs = 1'b1;
         stream_case();
         finish_case();
+
+        ring_reset_cpi = -1;
+        skip_cfg_cpi = -1;
+        ring_sweep_on = 1'b1;
+        next_case("ring_sweep");
+      end
+
+      "commit_sof": begin
+        check_outputs = 1'b1;
+        stream_case();
+        finish_case();
+
+        settle_last_cell = 1'b1;
+        stall_last_cell_cpi = 3;
+        next_case("last_cell");
       end
 
       "reset_both": begin
@@ -1224,7 +1355,8 @@ module dfb_tb;
           commit_and_reset(1'b1, offset);
         for (int offset = 0; offset <= transfer_cycles + 2; offset++)
           commit_and_reset(1'b0, offset);
-        $display("transfer sweep done: %0d core offsets, %0d ring offsets", offsets + 1, transfer_cycles + 3);
+        $display("transfer sweep done: %0d core offsets, %0d ring offsets, %0d status reads under rst_n",
+                 offsets + 1, transfer_cycles + 3, snapshot_reads);
 
         check_outputs = 1'b1;
         stream_case();
