@@ -53,12 +53,16 @@ with taps, 0.600 mm2 of standard cells. Power on the workload 138 mW,
 
 ## RTL freeze
 
-The RTL is frozen at commit 5043e17: no file under rtl/ has changed since,
-and later commits changed only the testbench, the flow and the documents.
-The outline joins the limits with it: die 3283.02 x 2061.76 um
-(6.769 mm2, core 3262.78 x 2040.00 um), from a core sized for 46% and an
-aspect ratio of 1.6, with a routed standard-cell area of 0.600 mm2
-(route-3). The die area is a goal in signoff/dfb.toml. From this commit on, CI runs coverage with the other
+The RTL is frozen at commit 5cdaad2. It had stood unchanged since 5043e17
+until a review case showed that a core reset made uncommitted ring writes
+take effect (R16 in doc/design_review.rst, failing bench run reset_core);
+the fix changes one enable in rtl/dfb_cfg_xfer.sv. Later RTL changes need
+a reason from a report, a review or a failing test. The outline is fixed
+with the freeze: die 3283.02 x 2061.76 um (6.769 mm2, core 3262.78 x
+2040.00 um), from a core sized for 46% and an aspect ratio of 1.6, with a
+routed standard-cell area of 0.600 mm2 on route-3 (the RTL before the
+R16 fix; no routed run of the frozen RTL yet). The die area is a goal in
+signoff/dfb.toml. From this freeze on, CI runs coverage with the other
 function checks.
 
 ## What is closed and what is open
@@ -67,7 +71,7 @@ Closed:
 
 - Specification (doc/plan.rst), interface (doc/interface.rst), design
   review table (doc/design_review.rst) and integration notes.
-- Bit-exact reference model and the twelve test cases it writes.
+- Bit-exact reference model and the fourteen test cases it writes.
 - RTL of every unit at full size, with clock gates, wrappers and scan
   ports; frozen.
 - Testbench: all twelve runs pass on the RTL and on the synthesized and
