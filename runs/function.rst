@@ -85,3 +85,35 @@ scratch copy it failed with two unknown cycles.
 
 Not run yet: gate-level simulation, equivalence and the other sign-off
 groups, which need the routed design.
+
+Review cases R13 to R16
+-----------------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` at commit
+5cdaad2 passed every item: 16 of 16 bench items in 33.7 s, lines 98.6%
+and branches 96.9%, and 50 of 50 drawn mutants caught. The directed
+tests for the second review (doc/design_review.rst) behaved as follows
+on the RTL before the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run and check
+     - before the fix
+   * - R13, swap under the last cell
+     - commit_sof, last_cell case
+     - passed (1,280 outputs); failed on a copy without lanes_idle in
+       the swap condition
+   * - R15, ring reset at the capture
+     - reset_ring, ring_sweep case; reset_both, status reads under reset
+     - passed (1,536 outputs, 234 reads); failed on a copy whose ring
+       reset does not commit
+   * - R16, core reset with uncommitted writes
+     - reset_core, an uncommitted CELLS write before the reset
+     - failed: "expected beam 1 range 0 filter 0 I -29 Q 61, got beam 0
+       range 20 filter 0 I -29 Q 61", 688 outputs; passes after the fix
+
+The N = 8,192 form of R13 was not run, because one CPI of that size
+costs about 7 s of the 40 s bench budget; the hazard depends on the sof's
+timing and an untrained region 0, not on N.
