@@ -80,7 +80,9 @@ Closed:
 - Flow from synthesis to GDS, each stage a script with its database:
   scan stitching, designed clock tree, global route, detailed route with
   antenna rounds, fill and GDS, and an ECO stage. The hand-off views
-  stage (flow/views.tcl) has not run yet.
+  stage (flow/views.tcl) has run once, at the slow corner on route-3's
+  filled database (Liberty, SPEF, LEF abstract and SDC written); the
+  typical and fast corners have not run.
 - On route-3: equivalence, RTL match, structure, placement, grid,
   routing, antennas, power, IR drop, DRC and LVS pass at sign-off; the
   scan shift simulation passes on the final netlist.
