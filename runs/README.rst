@@ -112,6 +112,17 @@ gates and repair buffers, without macros.
      - 76,426 (with taps)
      - 0.600
 
+   * - route-5
+     - 5498d17 and 901b30c, sign-off at 7d449fb
+     - routed and filled, cts-3 tree; whole sign-off run on it
+     - -1.107 (sign-off)
+     - 
+     - -0.689 (shift removal, sign-off)
+     - 0
+     - 0 (router and DRC deck)
+     - 77,689 (with taps)
+     - 0.668
+
 Records:
 
 * synth_sizing.rst: the lane count from the two syntheses.
@@ -126,3 +137,4 @@ Records:
 * cts_3.rst: the clock tree with taps under the ribs.
 * route_3.rst: the first routed database and the first whole sign-off
   run, with the fixes that followed.
+* route_5.rst: the tree of cts-3 and those fixes, routed and signed off.

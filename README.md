@@ -7,49 +7,51 @@ covariance from every fourth cell, and solves new MVDR weights in FP32
 between CPIs. It is one flat sky130hd block with nine SRAM macros,
 closed at 75 MHz at an end-of-life timing grade.
 
-![routed layout](runs/route_3/dfb_routed.png)
+![routed layout](runs/route_5/dfb_routed.png)
 
 The block is **not signed off**. It is routed to a GDS that passes the
-kit's DRC and LVS decks, and the first whole sign-off run (route-3) passed
-25 of its checks. It failed on setup (-0.929 ns on solver operand reads),
-shift-mode hold and reset removal, data slew, clock-pin slew, and on
-unbuffered ports. Clock skew and insertion still miss their limits.
-The flow fixes for these are committed and have not yet completed a
-routed run. Open items stand in signoff/pending.
+kit's DRC and LVS decks, and the latest whole sign-off run (route-5)
+passed every check but four: setup at the slow corner (-1.107 ns on 14
+endpoints), shift-mode hold and reset removal, data slew on long-wire
+buffers and antenna diodes, clock-pin slew on 22 ring-clock pins, and one
+antenna net. Clock skew, insertion delay and the trunk rule also miss
+their targets by the project's own checks. Open items stand in
+signoff/pending.
 
 ## Targets
 
-Figures from route-3, commit 153385c (flow to detailed route, finish
-script of 5498d17), by `signoff run signoff/dfb.toml -D stage=final`
-and the project's own checks on that database; the clock-tree study
-cts-3 used placement parasitics. Bench figures are from the workload run
-of the same sign-off run. The runs are described in runs/.
+Figures from route-5 (flow of commits 5498d17 and 901b30c, sign-off from
+a checkout of 7d449fb, RTL before the R16 fix) by `signoff run
+signoff/dfb.toml -D stage=final` and the project's own checks on that
+database; route-3 is given where it shows the change. Bench figures are
+from the workload run of the same sign-off run. The runs are described
+in runs/.
 
 | target (statement of work, section 5) | limit | measured | run |
 |---|---|---|---|
-| setup slack, func, slow corner | >= 0 ns | -0.929 ns, 19 endpoints (missed) | route-3 |
-| hold slack, func, slow and fast | >= 0 ns | +0.010 ns slow, +0.091 ns fast | route-3 |
-| setup slack, shift | >= 0 ns | +12.102 ns | route-3 |
-| hold slack, shift | >= 0 ns | -1.460 ns, 210 endpoints (missed) | route-3 |
-| clock skew | <= 0.6 ns | clk 1.597 ns, ring_clk 0.889 ns, own check on sign-off's slow parasitics (missed); clk 0.848 ns, ring_clk 0.592 ns with the new tree on placement parasitics | route-3, cts-3 |
-| insertion delay | <= 3.5 ns | clk 5.082 ns, ring_clk 3.052 ns, own check (missed); clk 3.417 ns with the new tree on placement parasitics | route-3, cts-3 |
-| transition, data | 1.0 ns | 1,124 pins over at the slow corner (missed) | route-3 |
-| transition, clock | 0.5 ns; sign-off 150 ps at typical | 485 ps at typical (missed) | route-3 |
-| clock trunks under the double-width rule | 100% | 83.1% of the trunk length (missed) | route-3 |
-| cycles per range cell | <= 32 | 32 | route-3 bench |
-| latency, last beat to last output | <= 48 cycles | 26 | route-3 bench |
-| solve cycles per region | <= 6,144 | 3,621 | route-3 bench |
-| utilization | 46% | 47.1% routed | route-3 |
-| static IR drop per rail | <= 3% | 0.44% | route-3 |
-| DRC and LVS | clean | clean | route-3 |
+| setup slack, func, slow corner | >= 0 ns | -1.107 ns, 14 endpoints (missed; route-3 -0.929 ns before the SRAM views were scaled to the slow corner) | route-5 |
+| hold slack, func, slow and fast | >= 0 ns | +0.159 ns slow, +0.039 ns fast | route-5 |
+| setup slack, shift | >= 0 ns | +11.004 ns | route-5 |
+| hold and removal, shift | >= 0 ns | hold -0.120 ns on 6 endpoints, ring_rst_n removal -0.689 ns on 15 (missed; route-3 -1.460 ns on 210) | route-5 |
+| clock skew | <= 0.6 ns | clk 1.499 ns, ring_clk 0.798 ns (missed) | route-5 |
+| insertion delay | <= 3.5 ns | clk 4.132 ns, ring_clk 3.700 ns (missed; route-3 clk 5.082 ns) | route-5 |
+| transition, data | 1.0 ns | 296 pins over at the slow corner (missed; route-3 1,124) | route-5 |
+| transition, clock | 0.5 ns; sign-off 150 ps at typical | 176 ps at typical on 22 pins (missed; route-3 485 ps on 6,906) | route-5 |
+| clock trunks under the double-width rule | 100% | 85.0% of the trunk length (missed) | route-5 |
+| cycles per range cell | <= 32 | 32 | route-5 bench |
+| latency, last beat to last output | <= 48 cycles | 26 | route-5 bench |
+| solve cycles per region | <= 6,144 | 3,621 | route-5 bench |
+| utilization | 46% | 48.1% routed | route-5 |
+| static IR drop per rail | <= 3% | 0.49% | route-5 |
+| DRC and LVS | clean | no DRC error, LVS clean | route-5 |
 
 Skew and insertion are those of scripts/clock_skew.tcl over every
-register and macro clock pin; sign-off's own figures, over registers
-only, are 1.213 ns and 4.047 ns on route-3.
+register and macro clock pin, on sign-off's slow-corner parasitics;
+sign-off's own figures, over registers only, are 1.485 ns and 3.168 ns.
 
-Lane count 2. Synthesized cells 56,582 at two lanes; 76,426 placed cells
-with taps, 0.600 mm2 of standard cells. Power on the workload 138 mW,
-108 mW of it in the SRAMs.
+Lane count 2. Synthesized cells 56,582 at two lanes; 77,689 placed
+cells with taps, 0.668 mm2 of standard cells. Power on the workload
+151 mW, 108 mW of it in the SRAMs.
 
 ## RTL freeze
 
@@ -70,40 +72,45 @@ function checks.
 Closed:
 
 - Specification (doc/plan.rst), interface (doc/interface.rst), design
-  review table (doc/design_review.rst) and integration notes.
+  review table with both reviews (doc/design_review.rst) and integration
+  notes.
 - Bit-exact reference model and the fourteen test cases it writes.
 - RTL of every unit at full size, with clock gates, wrappers and scan
-  ports; frozen.
+  ports; frozen at 5cdaad2.
 - Testbench: all twelve runs pass on the RTL and on the synthesized and
   final netlists (gatesim); coverage passes (98.6% of lines, 96.9% of
   branches) and every drawn mutant is caught (30 of 30, 20 of 20).
 - Flow from synthesis to GDS, each stage a script with its database:
-  scan stitching, designed clock tree, global route, detailed route with
-  antenna rounds, fill and GDS, and an ECO stage. The hand-off views
-  stage (flow/views.tcl) has run once, at the slow corner on route-3's
-  filled database (Liberty, SPEF, LEF abstract and SDC written); the
-  typical and fast corners have not run.
-- On route-3: equivalence, RTL match, structure, placement, grid,
-  routing, antennas, power, IR drop, DRC and LVS pass at sign-off; the
-  scan shift simulation passes on the final netlist.
+  scan stitching, designed clock tree, global route with repair, detailed
+  route with antenna rounds, fill and GDS, hand-off views and an ECO
+  stage. The views stage has run once, at the slow corner on route-3's
+  filled database; the typical and fast corners have not run.
+- On route-5: equivalence, RTL match, structure, crossings, placement,
+  grid, routing, power, IR drop, DRC and LVS pass at sign-off; every port
+  has a buffer; the scan shift simulation passes on the final netlist.
 
-Open:
+Open (signoff/pending):
 
-- Setup at the slow corner, shift hold and reset removal, data slew,
-  clock-pin slew and port buffers, as above. The flow now buffers every
-  port, keeps shift-mode hold and reset removal in its own timing, and
-  repairs with a slew margin for the antenna diodes (runs/route_3.rst);
-  no routed run has shown the result yet.
-- Clock skew and insertion. The tree of cts-3 meets insertion and the
-  ring clock's skew on placement parasitics; clk skew stays near 0.85 ns,
-  set by the gate delay that every clock-gate enable check counts as
-  skew. Below 0.6 ns needs enables registered beside their gates, an RTL
-  change after the freeze.
-- The trunk rule share (83.1%).
+- Setup at the slow corner: the solver's operand-A read from the factor
+  words (-1.107 ns) and, with the SRAM views scaled to the slow corner,
+  the half-cycle SRAM reads (-0.360 ns).
+- Shift-mode hold on 6 endpoints and ring_rst_n removal in shift.
+- Data slew and capacitance on long-wire buffers and antenna diodes, and
+  clock-pin slew on the ring_out registers.
+- One antenna net after three antenna rounds.
+- Clock skew and insertion delay. The tree of cts-3 halved the clock-pin
+  slew misses and cut clk insertion by 0.95 ns, but skew stays near
+  1.5 ns when routed. The enable checks of the clock gates set much of
+  it; enables registered beside their gates would be an RTL change.
+- The trunk rule share (85.0%).
 - The ECO stage: its first run stopped in the detailed router
   (DRT-1010); the revised script, which routes the design again after an
-  edit, has not run.
-- runs/signoff.csv, which a whole run with --record writes.
+  edit, has not run, so no run yet has gone through `make signoff` end to
+  end.
+- A routed run of the frozen RTL (route-5 predates the R16 fix).
+- Repeated set-up code between flow/cts.tcl, flow/corners.tcl,
+  flow/session.tcl and flow/views.tcl.
+
 ## Building
 
 The repository builds from its own checkout with the installed tools:
