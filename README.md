@@ -47,7 +47,8 @@ in runs/.
 
 Skew and insertion are those of scripts/clock_skew.tcl over every
 register and macro clock pin, on sign-off's slow-corner parasitics;
-sign-off's own figures, over registers only, are 1.485 ns and 3.168 ns.
+sign-off's own figures, over registers only, are a skew of 1.485 ns and
+a latency of 3.168 ns.
 
 Lane count 2. Synthesized cells 56,582 at two lanes; 77,689 placed
 cells with taps, 0.668 mm2 of standard cells. Power on the workload
@@ -57,13 +58,14 @@ cells with taps, 0.668 mm2 of standard cells. Power on the workload
 
 The RTL is frozen at commit 5cdaad2. It had stood unchanged since 5043e17
 until a review case showed that a core reset made uncommitted ring writes
-take effect (R16 in doc/design_review.rst, failing bench run reset_core);
+take effect (case R16 of the design review, failing bench run reset_core);
 the fix changes one enable in rtl/dfb_cfg_xfer.sv. Later RTL changes need
 a reason from a report, a review or a failing test. The outline is fixed
 with the freeze: die 3283.02 x 2061.76 um (6.769 mm2, core 3262.78 x
 2040.00 um), from a core sized for 46% and an aspect ratio of 1.6, with a
-routed standard-cell area of 0.600 mm2 on route-3 (the RTL before the
-R16 fix; no routed run of the frozen RTL yet). The die area is a goal in
+routed standard-cell area of 0.668 mm2 on route-5 (0.600 mm2 on route-3
+with the earlier clock tree), both from the RTL before the R16 fix; the
+frozen RTL has no routed run yet. The die area is a goal in
 signoff/dfb.toml. From this freeze on, CI runs coverage with the other
 function checks.
 
