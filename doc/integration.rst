@@ -91,7 +91,13 @@ SRAM; a chip grid that adds its own drop must leave the block that share.
 Views
 -----
 
-``make`` builds the netlist and the placed database. The routed views
-(GDS, LEF, Liberty, netlist, SPEF and SDC) come from the later stages of
-the flow, and the README says which of them have been built and signed
-off.
+``make`` builds every view into build/: the GDS, DEF and netlists of
+the ECO stage (build/eco), and in build/views a Liberty timing model and
+a SPEF for each corner, the LEF abstract and the written functional SDC.
+Each Liberty model is written in a session with its corner alone, so the
+fast model carries the fast clock-to-output, and without the ports'
+driving cells, which the parent's own drivers replace. The three SPEF
+files come from the flow's one set of extraction rules, so they hold the
+same wire values, and sign-off's own per-corner SPEF
+(build/signoff-full/parasitics) is the one to use for flat timing. The
+README says which views have been built and signed off.
