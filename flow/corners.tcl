@@ -33,7 +33,7 @@ foreach pattern $dont_use_cells {
 
 set ::clock_tree_built 1
 read_sdc $root_dir/constraints/dfb_func.sdc
-source $platform/setRC.tcl
+kit_rc
 set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
 
 # conb_1 beside some cells breaks npc.2
@@ -62,5 +62,19 @@ proc route_in_detail {drc_report} {
         }
         global_connect
         detailed_route {*}$route_args
+    }
+}
+
+# ROUTED PARASITICS
+# Each corner's wires from the kit's rules for it, as sign-off extracts them,
+# written to the stage's folder and read back for that corner. The database
+# is to be written first: extraction drops the router's patches.
+proc extract_corners {dir} {
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file [rcx_rules $corner]
+        write_spef $dir/$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $dir/$corner.spef
     }
 }

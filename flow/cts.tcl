@@ -30,7 +30,7 @@ foreach pattern $dont_use_cells {
 }
 
 read_sdc $root_dir/constraints/dfb_func.sdc
-source $platform/setRC.tcl
+kit_rc
 set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 # Unmatched names in the SDC are warnings in the timer, so they are caught here.
 tee -variable sdc_log [list read_sdc $root_dir/constraints/dfb_func.sdc]
-source $platform/setRC.tcl
+kit_rc
 foreach pattern $dont_use_cells {
     set_dont_use [get_lib_cells */sky130_fd_sc_hd__$pattern]
 }

@@ -20,7 +20,7 @@ if {[file exists $stage_dir/drc.rpt]} {
 puts "router violations: $drc_count"
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_corners $stage_dir
 tee -file $stage_dir/timing.rpt {report_wns -digits 3}
 tee -append -file $stage_dir/timing.rpt {report_tns -digits 3}
 tee -append -file $stage_dir/timing.rpt {report_worst_slack -min -digits 3}

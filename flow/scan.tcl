@@ -8,7 +8,7 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 
 read_sdc $root_dir/constraints/dfb_func.sdc
-source $platform/setRC.tcl
+kit_rc
 set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
 foreach pattern $dont_use_cells {
     set_dont_use [get_lib_cells */sky130_fd_sc_hd__$pattern]

@@ -66,3 +66,27 @@ set signal_top_layer met4
 set place_density 0.45
 set sram_buffer sky130_fd_sc_hd__buf_16
 set sram_buffered_pins {addr0* addr1* wmask0*}
+
+# WIRE AND VIA RESISTANCE
+# The platform's layer values, with the kit's contact and via resistances in
+# place of the platform's, which are up to 65 times lower on via3 and via4
+# (the clock trunks' layers). Sign-off extracts with the kit's values.
+set kit_cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+proc kit_rc {} {
+    global platform kit_cut_ohms
+    source $platform/setRC.tcl
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $kit_cut_ohms {
+        set_layer_rc -via $layer -resistance [expr {$ohms * 1e-3}]
+        [$tech findLayer $layer] setResistance $ohms
+    }
+}
+
+# The kit's extraction rules at each corner: maximum wires at the slow
+# corner, nominal at typical and minimum at fast, as sign-off extracts.
+set rcx_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+proc rcx_rules {corner} {
+    global rcx_rules_dir
+    set kind [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min slow max fast min} $corner]
+    return $rcx_rules_dir/rules.openrcx.sky130A.$kind.calibre
+}

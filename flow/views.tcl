@@ -22,7 +22,7 @@ read_sdc $root_dir/constraints/dfb_func.sdc
 
 # The parent adds its own drivers, which the model would otherwise count into every arc.
 set_drive 0 [all_inputs]
-source $platform/setRC.tcl
+kit_rc
 
 # PARASITICS
 # The platform has one set of extraction rules, so every corner's SPEF has the same wires.

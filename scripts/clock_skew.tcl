@@ -35,7 +35,7 @@ if {[catch {
     read_db $database
     set ::clock_tree_built 1
     read_sdc $root_dir/constraints/dfb_func.sdc
-    source $platform/setRC.tcl
+    kit_rc
 } message]} {
     fail "inputs: $message"
 }
