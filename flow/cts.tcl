@@ -243,8 +243,10 @@ foreach inst [$block getInsts] {
 }
 
 # FREE REGISTERS
-# Registers without a gate sit behind a clkbuf_2 in clusters like the
-# clones', so that every register is one cell below the taps.
+# Registers without a gate sit behind a clkbuf_4 in clusters like the
+# clones', so that every register is one cell below the taps. A clkbuf_2
+# left 22 of the ring_out registers at 176 ps of clock slew at the typical
+# corner (route-5), against sign-off's 150 ps.
 set free_count 0
 foreach port {clk ring_clk} {
     set net [[$block findBTerm $port] getNet]
@@ -259,7 +261,7 @@ foreach port {clk ring_clk} {
         continue
     }
     foreach group [split_group $pins $clone_size $clone_span] {
-        set buffer [new_driver clkbuf_2 clk_free_$free_count]
+        set buffer [new_driver clkbuf_4 clk_free_$free_count]
         move_pins $group [output_net $buffer]
         [$buffer findITerm A] connect $net
         place_at_centroid $buffer $group

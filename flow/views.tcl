@@ -10,8 +10,9 @@ set stage_dir $build_dir/views
 file mkdir $stage_dir
 
 set corner $::env(VIEW_CORNER)
+set slow_corner $grade_corner
 set ::grade_corner $corner
-read_liberty [string map [list $grade_corner $corner] $slow_lib]
+read_liberty [string map [list $slow_corner $corner] $slow_lib]
 foreach lib [grade::write_sram_liberty $build_dir/lib] {
     read_liberty $lib
 }
@@ -25,13 +26,13 @@ set_drive 0 [all_inputs]
 kit_rc
 
 # PARASITICS
-# The platform has one set of extraction rules, so every corner's SPEF has the same wires.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The kit's rules for the corner, as sign-off extracts
+extract_parasitics -ext_model_file [rcx_rules $corner]
 write_spef $stage_dir/dfb_$corner.spef
 
 # VIEWS
 write_timing_model -library_name dfb_$corner $stage_dir/dfb_$corner.lib
-if {$corner eq $grade_corner} {
+if {$corner eq $slow_corner} {
     write_abstract_lef -bloat_occupied_layers $stage_dir/dfb.lef
     write_sdc -no_timestamp $stage_dir/dfb_func.sdc
 }

@@ -56,7 +56,7 @@ if {[catch {
         read_spef $spef
         set parasitics "SPEF $spef"
     } elseif {$routed} {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        extract_parasitics -ext_model_file [rcx_rules slow]
         set parasitics "extracted from the routed wires"
     } else {
         estimate_parasitics -placement
