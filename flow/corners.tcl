@@ -33,6 +33,16 @@ foreach pattern $dont_use_cells {
 
 set ::clock_tree_built 1
 read_sdc $root_dir/constraints/dfb_func.sdc
+# Sign-off's shift mode times removal from the reset ports, whose
+# synchronizers it bypasses, and the functional mode leaves those ports
+# unclocked. Here they get the shift mode's minimum input delay, at the mean
+# clock arrival, so that hold repair covers their release (route-5 missed it
+# by 0.689 ns at ring_rst_n). The reset bound of one core period still holds
+# their longest paths.
+set_input_delay -min 0.0 {*}[at_mean_arrival clk] [get_ports rst_n]
+set_input_delay -max 0.0 {*}[at_mean_arrival clk] [get_ports rst_n]
+set_input_delay -min 0.0 {*}[at_mean_arrival ring_clk] [get_ports ring_rst_n]
+set_input_delay -max 0.0 {*}[at_mean_arrival ring_clk] [get_ports ring_rst_n]
 kit_rc
 set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
 
@@ -67,14 +77,15 @@ proc route_in_detail {drc_report} {
 
 # ROUTED PARASITICS
 # Each corner's wires from the kit's rules for it, as sign-off extracts them,
-# written to the stage's folder and read back for that corner. The database
-# is to be written first: extraction drops the router's patches.
-proc extract_corners {dir} {
+# written to the given folder as PREFIXslow.spef and PREFIXfast.spef and read
+# back for that corner. The database is to be written first: extraction
+# drops the router's patches.
+proc extract_corners {dir {prefix ""}} {
     foreach corner {slow fast} {
         extract_parasitics -ext_model_file [rcx_rules $corner]
-        write_spef $dir/$corner.spef
+        write_spef $dir/$prefix$corner.spef
     }
     foreach corner {slow fast} {
-        read_spef -corner $corner $dir/$corner.spef
+        read_spef -corner $corner $dir/$prefix$corner.spef
     }
 }
