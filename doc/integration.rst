@@ -96,8 +96,10 @@ the ECO stage (build/eco), and in build/views a Liberty timing model and
 a SPEF for each corner, the LEF abstract and the written functional SDC.
 Each Liberty model is written in a session with its corner alone, so the
 fast model carries the fast clock-to-output, and without the ports'
-driving cells, which the parent's own drivers replace. The three SPEF
-files come from the flow's one set of extraction rules, so they hold the
-same wire values, and sign-off's own per-corner SPEF
-(build/signoff-full/parasitics) is the one to use for flat timing. The
-README says which views have been built and signed off.
+driving cells, which the parent's own drivers replace. Each model reads
+its corner's cell Liberty, and each SPEF is extracted with the kit's
+rules for that corner (maximum wires at the slow corner, nominal at
+typical, minimum at fast) and the kit's via resistances, as sign-off
+extracts; sign-off's own per-corner SPEF (build/signoff-full/parasitics)
+comes from the same rules. The README says which views have been built
+and signed off.

@@ -1,42 +1,169 @@
+# Two rounds, each a session of its own. The first reads the filled
+# database and its extraction by flow/extract.tcl, or sign-off's slow-corner
+# SPEF (with the fast corner's beside it) when ECO_SPEF names it. The second
+# reads the first's database and the extraction that the first wrote after
+# it, and mends what the first round's routing moved. Each writes its
+# database before it extracts, since extraction drops the router's patches.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set stage_name eco
-set input_db final/dfb.odb
+if {$eco_round == 1} {
+    set input_db final/dfb.odb
+    set spef_prefix final_
+    set output_name round1
+} else {
+    set input_db eco/round1.odb
+    set spef_prefix round1_
+    set output_name dfb
+}
 source [file join [file dirname [file normalize [info script]]] corners.tcl]
 
 # PARASITICS
-# Sign-off's own extraction when it exists, else the flow's.
-set slow_spef ""
-if {[info exists ::env(ECO_SPEF)]} {
+set slow_spef $stage_dir/${spef_prefix}slow.spef
+set fast_spef $stage_dir/${spef_prefix}fast.spef
+if {$eco_round == 1 && [info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     set slow_spef $::env(ECO_SPEF)
-}
-if {$slow_spef ne ""} {
-    read_spef -corner slow $slow_spef
     set fast_spef [string map {ss_100C_1v60 ff_n40C_1v95} $slow_spef]
-    if {[file exists $fast_spef] && $fast_spef ne $slow_spef} {
-        read_spef -corner fast $fast_spef
-    } else {
-        read_spef -corner fast $slow_spef
-    }
-} else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
-tee -file $stage_dir/before.rpt {report_wns -digits 3}
-tee -append -file $stage_dir/before.rpt {report_tns -digits 3}
-tee -append -file $stage_dir/before.rpt {report_worst_slack -min -digits 3}
+foreach {corner spef} [list slow $slow_spef fast $fast_spef] {
+    if {![file readable $spef]} {
+        error "ECO: no parasitics for the $corner corner at $spef"
+    }
+    read_spef -corner $corner $spef
+}
+proc timing_summary {file} {
+    tee -file $file {report_wns -digits 3}
+    tee -append -file $file {report_tns -digits 3}
+    tee -append -file $file {report_worst_slack -min -digits 3}
+    tee -append -file $file {report_check_types -max_slew -max_capacitance -violators}
+}
+timing_summary $stage_dir/${output_name}_before.rpt
 
-# EDITS
+# WHAT THE EDITS MAY TOUCH
+# Each instance's master and place, and each net's pins, before the edits.
 remove_fillers
-set before [dict create]
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before_master [dict create]
+set before_place [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before_master [$inst getName] [[$inst getMaster] getName]
+    dict set before_place [$inst getName] [$inst getLocation]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before_pins [$net getName] [net_pins $net]
+    }
 }
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.02
+
+# REPEATERS ON SLOW WIRES
+# The resizer drops a net's extracted parasitics once it changes the net
+# (EST-0027), so it judges a buffer on a long wire as if the wire had none:
+# on route-5 it reported setup met, and the rerouted design missed by 1.128
+# ns on a 0.46 pF wire that it had only resized around. Nets that the
+# extraction shows slow therefore get a repeater first, by rule: a load pin
+# over 0.9 ns of slew (sign-off's limit is 1.0 ns), or more than 0.25 ns of
+# wire delay to a load on a path that misses setup. The repeater stands
+# halfway between the driver and the loads' centre and drives every load.
+# Clock nets and nets driven by a port are left alone.
+set repeater_cell sky130_fd_sc_hd__buf_8
+set slow_nets [dict create]
+proc note_slow_net {net} {
+    global slow_nets
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0} {
+        return
+    }
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {clkbuf|clkinv|dlclkp} [[[$iterm getInst] getMaster] getName]]} {
+            return
+        }
+    }
+    dict set slow_nets [$db_net getName] $net
+}
+foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 0.9 && [get_property $pin direction] eq "input"} {
+        note_slow_net [get_nets -of_objects $pin]
+    }
+}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "input"} {
+            lassign $previous previous_pin previous_arrival
+            if {[get_property $previous_pin direction] eq "output" && $arrival - $previous_arrival > 0.25} {
+                note_slow_net [get_nets -of_objects $pin]
+            }
+        }
+        set previous [list $pin $arrival]
+    }
+}
+set units [$block getDbUnitsPerMicron]
+set repeater_count 0
+dict for {name net} $slow_nets {
+    set driver ""
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set driver [list $x $y]
+        } elseif {[get_property $pin direction] eq "input"} {
+            lappend loads $pin
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+        continue
+    }
+    set count [llength $loads]
+    set x [expr {([lindex $driver 0] + $sum_x / $count) / 2.0 / $units}]
+    set y [expr {([lindex $driver 1] + $sum_y / $count) / 2.0 / $units}]
+    incr repeater_count
+    insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_repeater_$repeater_count -net_name eco_repeater_net_$repeater_count
+}
+puts "ECO: $repeater_count repeaters on [dict size $slow_nets] slow nets"
+
+# EDITS
+# On the routed parasitics: slew and capacitance, then setup, then hold.
+# Registers, latches and clock gates keep their masters through the slew and
+# setup repair, so that no clock pin moves and no clock net loses its wires
+# here. The router still moves clock wires beside the changes: after the
+# first ECO run on route-5, a scan shift path between two factor words had
+# lost 0.6 ns of hold to a changed clock arrival, with neither register
+# resized.
+set_dont_touch [all_registers]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+# Hold buffers go in front of register pins, which dont_touch forbids
+unset_dont_touch [all_registers]
+unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
 # HOLD DELAY CELLS
-# repair_timing stopped on some hold endpoints without adding a buffer
+# repair_timing stops on some hold endpoints without adding a buffer
 # (RSZ-0064), so each endpoint still short of hold gets a delay cell at its
 # pin where its setup slack can take it. Up to three passes.
 set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
@@ -60,49 +187,88 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "ECO: $delay_count hold delay cells"
 
+# PLACEMENT
 # Unchanged cells are locked, so only new and resized cells move.
-set changed 0
+set changed_insts [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     } else {
-        incr changed
+        dict set changed_insts $name 1
     }
 }
 detailed_placement
 foreach inst [$block getInsts] {
+    set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
     }
+    if {[dict exists $before_place $name] && [dict get $before_place $name] ne [$inst getLocation]} {
+        dict set changed_insts $name 1
+    }
 }
+puts "ECO: [dict size $changed_insts] cells new, resized or moved"
 
 global_connect
 # Congestion is left to detailed routing
 global_route -end_incremental -allow_congestion
-puts "ECO: $changed cells new or resized"
 
 # ROUTING
-# The detailed router cannot read back some of its own wrong-way jogs
-# (DRT-1010, non-orthogonal wire) on a routed database, so after any edit
-# every signal wire goes and the design is routed again from the guides.
-if {$changed > 0} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# Every net whose pins changed, or whose cells are new, resized or moved,
+# loses its wires and is routed again from its guides. Their old wires do not
+# reach the new pins, and a net joined by a removed buffer carries both old
+# wires, which the router cannot read back (DRT-1010, non-orthogonal wire).
+proc destroy_wire {net} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set redo [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+    if {!$redo && [$net getSigType] ne "CLOCK"} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                set redo 1
+                break
+            }
         }
     }
-    route_in_detail $stage_dir/drc.rpt
+    if {$redo} {
+        destroy_wire $net
+        incr touched
+    }
 }
-tee -file $stage_dir/antenna.rpt {check_antennas}
-tee -file $stage_dir/check_placement.rpt {check_placement -verbose}
+puts "ECO: $touched nets routed again"
+
+# Should the router still meet a wire that it cannot read, every signal wire
+# goes and the design is routed again from the guides.
+if {$touched > 0} {
+    if {[catch {route_in_detail $stage_dir/${output_name}_drc.rpt} message]} {
+        if {![string match "*DRT-1010*" $message]} {
+            error $message
+        }
+        puts "ECO: $message; every signal net is routed again"
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} {
+                destroy_wire $net
+            }
+        }
+        route_in_detail $stage_dir/${output_name}_drc.rpt
+    }
+}
+tee -file $stage_dir/${output_name}_antenna.rpt {check_antennas}
+tee -file $stage_dir/${output_name}_check_placement.rpt {check_placement -verbose}
+write_db $stage_dir/$output_name.odb
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-tee -file $stage_dir/after.rpt {report_wns -digits 3}
-tee -append -file $stage_dir/after.rpt {report_tns -digits 3}
-tee -append -file $stage_dir/after.rpt {report_worst_slack -min -digits 3}
-
-write_db $stage_dir/dfb.odb
+# After the database is written, since extraction drops the router's patches
+extract_corners $stage_dir ${output_name}_
+timing_summary $stage_dir/${output_name}_after.rpt
