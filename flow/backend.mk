@@ -52,19 +52,19 @@ finish gds: $(BUILD)/final/dfb.gds
 
 # ECO
 # Repairs what the routed database still misses on its extracted parasitics
-# and routes the changes, in two rounds, then fills and streams again into
-# its own folder.
+# and routes the changes, checks that its extraction leaves no net cut apart,
+# then fills and streams again into its own folder.
 # ECO_SPEF may name sign-off's slow-corner parasitics (with the fast corner's
 # beside them), which then replace the stage's own extraction.
 ECO_SPEF ?=
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/extract.tcl flow/finish.tcl $(ROUTED_SESSION) $(ECO_SPEF) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/extract.tcl flow/finish.tcl scripts/spef_check.py $(ROUTED_SESSION) $(ECO_SPEF) FORCE
 	$(call stamp)
 
 $(BUILD)/eco/dfb.gds: $(BUILD)/eco/inputs.sha256
 	$(if $(ECO_SPEF),,$(call run,eco-extract,$(BUILD)/eco,$(OPENROAD) -no_init -no_splash -exit flow/extract.tcl))
-	$(call run,eco-round1,$(BUILD)/eco,ECO_ROUND=1 ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
-	$(call run,eco-round2,$(BUILD)/eco,ECO_ROUND=2 $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	$(call run,eco,$(BUILD)/eco,ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	$(call run,eco-spef-check,$(BUILD)/eco,python3 scripts/spef_check.py $(BUILD_DIR)/eco/slow.spef $(BUILD_DIR)/eco/fast.spef)
 	$(call run,eco-finish,$(BUILD)/eco,FINISH_DB=$(BUILD_DIR)/eco/dfb.odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl)
 
 eco: $(BUILD)/eco/dfb.gds

@@ -1,26 +1,14 @@
-# Two rounds, each a session of its own. The first reads the filled
-# database and its extraction by flow/extract.tcl, or sign-off's slow-corner
-# SPEF (with the fast corner's beside it) when ECO_SPEF names it. The second
-# reads the first's database and the extraction that the first wrote after
-# it, and mends what the first round's routing moved. Each writes its
-# database before it extracts, since extraction drops the router's patches.
-set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+# One round on the filled database. Its parasitics are the extraction of
+# that database by flow/extract.tcl, with sign-off's rules, or sign-off's
+# slow-corner SPEF (with the fast corner's beside it) when ECO_SPEF names it.
 set stage_name eco
-if {$eco_round == 1} {
-    set input_db final/dfb.odb
-    set spef_prefix final_
-    set output_name round1
-} else {
-    set input_db eco/round1.odb
-    set spef_prefix round1_
-    set output_name dfb
-}
+set input_db final/dfb.odb
 source [file join [file dirname [file normalize [info script]]] corners.tcl]
 
 # PARASITICS
-set slow_spef $stage_dir/${spef_prefix}slow.spef
-set fast_spef $stage_dir/${spef_prefix}fast.spef
-if {$eco_round == 1 && [info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+set slow_spef $stage_dir/final_slow.spef
+set fast_spef $stage_dir/final_fast.spef
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     set slow_spef $::env(ECO_SPEF)
     set fast_spef [string map {ss_100C_1v60 ff_n40C_1v95} $slow_spef]
 }
@@ -36,7 +24,7 @@ proc timing_summary {file} {
     tee -append -file $file {report_worst_slack -min -digits 3}
     tee -append -file $file {report_check_types -max_slew -max_capacitance -violators}
 }
-timing_summary $stage_dir/${output_name}_before.rpt
+timing_summary $stage_dir/before.rpt
 
 # WHAT THE EDITS MAY TOUCH
 # Each instance's master and place, and each net's pins, before the edits.
@@ -147,11 +135,8 @@ puts "ECO: $repeater_count repeaters on [dict size $slow_nets] slow nets"
 # EDITS
 # On the routed parasitics: slew and capacitance, then setup, then hold.
 # Registers, latches and clock gates keep their masters through the slew and
-# setup repair, so that no clock pin moves and no clock net loses its wires
-# here. The router still moves clock wires beside the changes: after the
-# first ECO run on route-5, a scan shift path between two factor words had
-# lost 0.6 ns of hold to a changed clock arrival, with neither register
-# resized.
+# setup repair, so that no clock pin moves and the clock tree's loads stay as
+# they were extracted.
 set_dont_touch [all_registers]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
 
@@ -221,6 +206,11 @@ global_route -end_incremental -allow_congestion
 # loses its wires and is routed again from its guides. Their old wires do not
 # reach the new pins, and a net joined by a removed buffer carries both old
 # wires, which the router cannot read back (DRT-1010, non-orthogonal wire).
+# So does every net under the trunk rule, changed or not: routing around
+# them on the database read back from disk, the router left 253 of the 1,969
+# such nets of route-5 with their driver cut from their loads in the
+# extracted RC network (checked by scripts/spef_check.py), which the route
+# stage, routing them from guides, never did.
 proc destroy_wire {net} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -233,6 +223,9 @@ foreach net [$block getNets] {
     }
     set name [$net getName]
     set redo [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+    if {!$redo && [$net getNonDefaultRule] ne "NULL"} {
+        set redo 1
+    }
     if {!$redo && [$net getSigType] ne "CLOCK"} {
         foreach iterm [$net getITerms] {
             if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
@@ -251,7 +244,7 @@ puts "ECO: $touched nets routed again"
 # Should the router still meet a wire that it cannot read, every signal wire
 # goes and the design is routed again from the guides.
 if {$touched > 0} {
-    if {[catch {route_in_detail $stage_dir/${output_name}_drc.rpt} message]} {
+    if {[catch {route_in_detail $stage_dir/drc.rpt} message]} {
         if {![string match "*DRT-1010*" $message]} {
             error $message
         }
@@ -261,14 +254,14 @@ if {$touched > 0} {
                 destroy_wire $net
             }
         }
-        route_in_detail $stage_dir/${output_name}_drc.rpt
+        route_in_detail $stage_dir/drc.rpt
     }
 }
-tee -file $stage_dir/${output_name}_antenna.rpt {check_antennas}
-tee -file $stage_dir/${output_name}_check_placement.rpt {check_placement -verbose}
-write_db $stage_dir/$output_name.odb
+tee -file $stage_dir/antenna.rpt {check_antennas}
+tee -file $stage_dir/check_placement.rpt {check_placement -verbose}
+write_db $stage_dir/dfb.odb
 
 # REPORTS
 # After the database is written, since extraction drops the router's patches
-extract_corners $stage_dir ${output_name}_
-timing_summary $stage_dir/${output_name}_after.rpt
+extract_corners $stage_dir
+timing_summary $stage_dir/after.rpt
