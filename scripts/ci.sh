@@ -33,6 +33,7 @@ signoff_step() {
 
 mkdir -p "$build"
 step model /usr/bin/python3 -m pytest -q model/test_model.py
+step scripts /usr/bin/python3 -m pytest -q tests/scripts
 step function signoff_step "$build/signoff-ci" --only lock,design,bench,mutants,coverage
 step xcheck make --no-print-directory xcheck
 step place make --no-print-directory ci-place
