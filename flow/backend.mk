@@ -1,6 +1,8 @@
 .PHONY: scan cts groute route finish gds eco views signoff skew trunk scanchk clean-backend
 
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
+# --record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 SLOW_SPEF = $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 BACKEND_SESSION := flow/settings.tcl constraints/grade.tcl
 ROUTED_SESSION := flow/corners.tcl $(BACKEND_SESSION)
@@ -89,7 +91,7 @@ scanchk: $(BUILD)/eco/dfb.gds
 # The own checks run after sign-off, so skew is read from its parasitics, and
 # each of them runs whatever the others gave.
 signoff: $(BUILD)/eco/dfb.gds
-	signoff run signoff/dfb.toml --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/dfb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory -k skew trunk scanchk
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 
