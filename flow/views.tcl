@@ -27,8 +27,11 @@ kit_rc
 
 # PARASITICS
 # The kit's rules for the corner, as sign-off extracts
+# The timer sees the extraction only once its SPEF is read back: with
+# extract_parasitics alone, the models of the first views run had no wire.
 extract_parasitics -ext_model_file [rcx_rules $corner]
 write_spef $stage_dir/dfb_$corner.spef
+read_spef $stage_dir/dfb_$corner.spef
 
 # VIEWS
 write_timing_model -library_name dfb_$corner $stage_dir/dfb_$corner.lib

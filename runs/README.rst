@@ -123,6 +123,17 @@ gates and repair buffers, without macros.
      - 77,689 (with taps)
      - 0.668
 
+   * - route-6
+     - 8c5ad88 to 4bb4cb6, ECO 173cd8d, sign-off 0a6ac50
+     - frozen RTL routed, filled, ECO stage; whole sign-off run by make signoff
+     - -0.050 (sign-off, after the ECO stage; -1.052 before it)
+     - -0.050
+     - +0.108 (sign-off, both modes)
+     - 0
+     - 0 (router and DRC deck)
+     - 77,134 (with taps)
+     - 0.668
+
 Records:
 
 * synth_sizing.rst: the lane count from the two syntheses.
@@ -138,3 +149,5 @@ Records:
 * route_3.rst: the first routed database and the first whole sign-off
   run, with the fixes that followed.
 * route_5.rst: the tree of cts-3 and those fixes, routed and signed off.
+* route_6.rst: the frozen RTL on the kit's wire model, the ECO stage and
+  the first whole `make signoff`.

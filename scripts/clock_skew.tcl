@@ -56,7 +56,12 @@ if {[catch {
         read_spef $spef
         set parasitics "SPEF $spef"
     } elseif {$routed} {
+        # The timer sees the extraction only once its SPEF is read back
         extract_parasitics -ext_model_file [rcx_rules slow]
+        file mkdir $build_dir/checks
+        set extracted $build_dir/checks/clock_skew_extracted.spef
+        write_spef $extracted
+        read_spef $extracted
         set parasitics "extracted from the routed wires"
     } else {
         estimate_parasitics -placement
