@@ -58,36 +58,31 @@ def run(path):
     return subprocess.run([sys.executable, str(SCRIPT), str(path)], capture_output=True, text=True)
 
 
+def check(tmp_path, text):
+    spef = tmp_path / "case.spef"
+    spef.write_text(text)
+    return run(spef)
+
+
 def test_whole_net_passes(tmp_path):
-    spef = tmp_path / "whole.spef"
-    spef.write_text(HEADER + WHOLE)
-    result = run(spef)
+    result = check(tmp_path, HEADER + WHOLE)
     assert result.returncode == 0, result.stdout
     assert "SPEF CHECK PASSED" in result.stdout
 
 
 def test_cut_net_fails_and_is_named(tmp_path):
-    spef = tmp_path / "cut.spef"
-    spef.write_text(HEADER + CUT)
-    result = run(spef)
+    result = check(tmp_path, HEADER + CUT)
     assert result.returncode == 1, result.stdout
     assert "n1: 2 pin groups" in result.stdout
 
 
 def test_file_without_nets_fails(tmp_path):
-    spef = tmp_path / "empty.spef"
-    spef.write_text(HEADER)
-    result = run(spef)
-    assert result.returncode == 2, result.stdout
+    assert check(tmp_path, HEADER).returncode == 2
 
 
 def test_missing_file_fails(tmp_path):
-    result = run(tmp_path / "absent.spef")
-    assert result.returncode == 2, result.stdout
+    assert run(tmp_path / "absent.spef").returncode == 2
 
 
 def test_unparsed_resistor_line_fails(tmp_path):
-    spef = tmp_path / "short.spef"
-    spef.write_text(HEADER + WHOLE.replace("2 *1:1 *3:A 10", "2 *1:1"))
-    result = run(spef)
-    assert result.returncode == 2, result.stdout
+    assert check(tmp_path, HEADER + WHOLE.replace("2 *1:1 *3:A 10", "2 *1:1")).returncode == 2
