@@ -72,8 +72,17 @@ set core_area [expr {($predicted_area + $macro_area) / $target_utilization}]
 set site_object [[lindex [[ord::get_db] getLibs] 0] findSite $site]
 set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
+set sized_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set sized_height [expr {round($sized_width / $aspect_ratio / $row_height) * $row_height}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+if {abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6 ||
+    abs(round($core_height / $row_height) * $row_height - $core_height) > 1e-6} {
+    error "frozen core $core_width x $core_height um is off the site grid"
+}
+puts [format "core sized for %.0f%%: %.2f x %.2f um; frozen outline kept: %.2f x %.2f um, predicted utilization %.1f%%" \
+    [expr {100.0 * $target_utilization}] $sized_width $sized_height $core_width $core_height \
+    [expr {100.0 * ($predicted_area + $macro_area) / ($core_width * $core_height)}]]
 
 set row_master [[ord::get_db] findMaster [lindex $sram_masters 0]]
 set row_width [expr {4 * [microns [$row_master getWidth]] + 3 * $macro_gap}]

@@ -21,6 +21,12 @@ set target_utilization 0.46
 set aspect_ratio 1.6
 set die_margin 10.0
 
+# The outline fixed at the RTL freeze: the core that 46% at 1.6:1 gave on
+# route-5, die 3283.02 x 2061.76 um. The floorplan keeps it, and reports the
+# utilization that the predicted cell area gives in it.
+set frozen_core_width 3262.78
+set frozen_core_height 2040.00
+
 # Placed standard-cell area over synthesized area: scan flops (about 12% over
 # plain flops), taps (about 0.06 mm2 at this size), clock tree and repair
 # buffers. Measured again at each placement and kept until the first routed pass.
