@@ -205,5 +205,8 @@ The floorplan sizes the core from the synthesized area at 46%
 utilization. The frozen RTL synthesizes 236 cells more than the RTL from
 which the outline was fixed at the freeze, so route-6's die is 3283.48 x
 2061.76 um against the fixed 3283.02 x 2061.76 um, and the die-area goal
-fails. The outline is to be written into flow/floorplan.tcl as numbers,
-which rebuilds every stage; that has not been done.
+fails. Since 2197d70 flow/floorplan.tcl keeps the frozen core, 3262.78 x
+2040.00 um, and reports the utilization that the predicted cell area
+gives in it (46.0% on the frozen RTL; the floorplan stage alone was run
+to see it). That rebuilds every stage, and no routed run has been made
+with it yet.

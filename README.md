@@ -66,11 +66,12 @@ the fix changes one enable in rtl/dfb_cfg_xfer.sv. Later RTL changes need
 a reason from a report, a review or a failing test. The outline was fixed
 with the freeze: die 3283.02 x 2061.76 um (6.769 mm2), from a core sized
 for 46% and an aspect ratio of 1.6 on the RTL before the R16 fix. The
-die area is a goal in signoff/dfb.toml. The floorplan script still sizes
-the core from the synthesized area, and the frozen RTL synthesizes 236
-cells more, so route-6, its first routed run, is 0.46 um wider and misses
-the goal; the outline is to be written into flow/floorplan.tcl. Route-6
-has 0.668 mm2 of standard cells. From the freeze on, CI runs coverage
+die area is a goal in signoff/dfb.toml. Route-6, the frozen RTL's first
+routed run, still sized its core from the synthesized area; the frozen
+RTL synthesizes 236 cells more, so it came out 0.46 um wider and missed
+the goal. Since 2197d70 the floorplan keeps the frozen outline (the
+frozen RTL's predicted utilization in it is 46.0%); no routed run has
+been made with it yet. Route-6 has 0.668 mm2 of standard cells. From the freeze on, CI runs coverage
 with the other function checks.
 
 ## What is closed and what is open
@@ -122,7 +123,8 @@ Open (signoff/pending):
 - Clock-pin slew at typical on the 8 registers of one gate clone
   (151.9 ps against 150); the clone is already the largest gate, so its
   registers are to be split between two clones.
-- The die-area goal (above).
+- The die-area goal: route-6 predates the floorplan that keeps the
+  frozen outline (above), and a whole rebuild with it has not run.
 - Clock skew and insertion delay. Skew stays above 1 ns when routed: the
   enable checks of the clock gates set much of it, and enables registered
   beside their gates would be an RTL change. The far rib drivers of the
