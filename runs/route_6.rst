@@ -60,15 +60,16 @@ DRC and LVS clean.
 The ECO stage
 -------------
 
-Three versions ran on route-5's filled database in a scratch folder
-before the stage ran here.
+Two earlier versions ran on route-5's filled database in a scratch
+folder before the stage ran here.
 
 * The first repaired with the resizer on the extracted parasitics,
   routed only the nets it changed, and routed clean with no antenna
   violation in 47 minutes. Its own extraction afterwards read setup
-  -1.128 ns: once the resizer changes a net it drops that net's
-  parasitics (EST-0027) and times it with no wire, so it had "met"
-  setup by resizing around a 0.46 pF wire.
+  -1.128 ns, with the same 0.46 pF wire on the worst path: once the
+  resizer changes a net it drops that net's parasitics (EST-0027) and
+  times it with no wire, so it had "met" setup by resizing around that
+  wire. (Its extraction also had 254 cut nets of the kind found next.)
 * The second put a repeater on every net that the extraction showed slow
   (a load over 0.9 ns of slew, or more than 0.25 ns of wire delay on a
   path that misses setup) before the resizer, and held registers and
@@ -80,10 +81,12 @@ before the stage ran here.
   0.63), while the filled database's extraction had none. The router,
   routing around those wires as read back from the database, had left
   them so; the route stage, which routes them from guides, never did.
-* The third, the stage as committed, routes every trunk-rule net afresh
-  from its guides as well, and scripts/spef_check.py fails the stage on
-  any net whose pins fall into more than one RC network (it fails on the
-  second version's extraction, 253 nets, and passes on route-5's).
+* The stage as committed, which ran only on route-6, routes every
+  trunk-rule net afresh from its guides as well, and
+  scripts/spef_check.py fails the stage on any net whose pins fall into
+  more than one RC network (it fails on the second version's
+  extraction, 253 nets, and passes on the filled databases of route-5
+  and route-6 and on route-6's routed one).
 
 On route-6 the stage put 17 repeaters on 17 slow nets, resized 10 cells
 and added 2 buffers for 11 slew and 6 capacitance misses, resized 14
