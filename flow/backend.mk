@@ -54,19 +54,24 @@ finish gds: $(BUILD)/final/dfb.gds
 
 # ECO
 # Repairs what the routed database still misses on its extracted parasitics
-# and routes the changes, checks that its extraction leaves no net cut apart,
-# then fills and streams again into its own folder.
-# ECO_SPEF may name sign-off's slow-corner parasitics (with the fast corner's
-# beside them), which then replace the stage's own extraction.
+# and routes the changes, in two rounds: the first on the filled database
+# (build/eco1), the second on the first's output and extraction (build/eco),
+# each checked for nets cut apart in its extraction; then fills and streams
+# into build/eco. ECO_SPEF may name sign-off's slow-corner parasitics of the
+# filled database (with the fast corner's beside them), which then replace
+# the first round's own extraction.
 ECO_SPEF ?=
+ECO_SPEF_CHECK = $(call run,$(1)-spef-check,$(BUILD)/$(1),python3 scripts/spef_check.py $(BUILD_DIR)/$(1)/slow.spef $(BUILD_DIR)/$(1)/fast.spef)
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/extract.tcl flow/finish.tcl scripts/spef_check.py $(ROUTED_SESSION) $(ECO_SPEF) FORCE
 	$(call stamp)
 
 $(BUILD)/eco/dfb.gds: $(BUILD)/eco/inputs.sha256
-	$(if $(ECO_SPEF),,$(call run,eco-extract,$(BUILD)/eco,$(OPENROAD) -no_init -no_splash -exit flow/extract.tcl))
-	$(call run,eco,$(BUILD)/eco,ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
-	$(call run,eco-spef-check,$(BUILD)/eco,python3 scripts/spef_check.py $(BUILD_DIR)/eco/slow.spef $(BUILD_DIR)/eco/fast.spef)
+	$(if $(ECO_SPEF),,$(call run,eco-extract,$(BUILD)/eco1,$(OPENROAD) -no_init -no_splash -exit flow/extract.tcl))
+	$(call run,eco1,$(BUILD)/eco1,ECO_STAGE=eco1 ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	$(call ECO_SPEF_CHECK,eco1)
+	$(call run,eco,$(BUILD)/eco,ECO_STAGE=eco ECO_INPUT=eco1/dfb.odb ECO_SPEF=$(BUILD_DIR)/eco1/slow.spef $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	$(call ECO_SPEF_CHECK,eco)
 	$(call run,eco-finish,$(BUILD)/eco,FINISH_DB=$(BUILD_DIR)/eco/dfb.odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl)
 
 eco: $(BUILD)/eco/dfb.gds
@@ -96,7 +101,7 @@ signoff: $(BUILD)/eco/dfb.gds
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 
 clean-backend:
-	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/eco $(BUILD)/views $(BUILD)/checks
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/eco1 $(BUILD)/eco $(BUILD)/views $(BUILD)/checks
 
 # HAND-OFF VIEWS
 # Liberty and SPEF at each corner, each corner in a session of its own; LEF

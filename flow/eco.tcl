@@ -1,8 +1,17 @@
-# One round on the filled database. Its parasitics are the extraction of
-# that database by flow/extract.tcl, with sign-off's rules, or sign-off's
-# slow-corner SPEF (with the fast corner's beside it) when ECO_SPEF names it.
+# One round of repair and routing. ECO_INPUT names its database below the
+# build folder (default the filled one), ECO_STAGE its folder (default eco),
+# and ECO_SPEF its slow-corner parasitics, with the fast corner's beside them
+# (ss_100C_1v60 or slow in the name becomes ff_n40C_1v95 or fast). Without
+# ECO_SPEF it reads final_slow.spef and final_fast.spef in its folder, the
+# filled database's extraction by flow/extract.tcl with sign-off's rules.
 set stage_name eco
 set input_db final/dfb.odb
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
+    set stage_name $::env(ECO_STAGE)
+}
+if {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne ""} {
+    set input_db $::env(ECO_INPUT)
+}
 source [file join [file dirname [file normalize [info script]]] corners.tcl]
 
 # PARASITICS
@@ -10,7 +19,7 @@ set slow_spef $stage_dir/final_slow.spef
 set fast_spef $stage_dir/final_fast.spef
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     set slow_spef $::env(ECO_SPEF)
-    set fast_spef [string map {ss_100C_1v60 ff_n40C_1v95} $slow_spef]
+    set fast_spef [string map {ss_100C_1v60 ff_n40C_1v95 slow.spef fast.spef} $slow_spef]
 }
 foreach {corner spef} [list slow $slow_spef fast $fast_spef] {
     if {![file readable $spef]} {
@@ -63,7 +72,9 @@ global_route -start_incremental
 # over 0.9 ns of slew (sign-off's limit is 1.0 ns), or more than 0.25 ns of
 # wire delay to a load on a path that misses setup. The repeater stands
 # halfway between the driver and the loads' centre and drives every load.
-# Clock nets and nets driven by a port are left alone.
+# Clock nets and nets driven by a port are left alone. A net whose driver is
+# over its capacitance limit, such as an SRAM output into a long wire, gets
+# its repeater beside the driver instead.
 set repeater_cell sky130_fd_sc_hd__buf_8
 set slow_nets [dict create]
 proc note_slow_net {net} {
@@ -99,6 +110,18 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
         set previous [list $pin $arrival]
     }
 }
+set loaded_drivers [dict create]
+tee -quiet -variable cap_report {report_check_types -max_capacitance -violators}
+foreach line [split $cap_report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [get_property $pin direction] eq "output"} {
+            set net [get_nets -of_objects $pin]
+            note_slow_net $net
+            dict set loaded_drivers [get_full_name $net] 1
+        }
+    }
+}
 set units [$block getDbUnitsPerMicron]
 set repeater_count 0
 dict for {name net} $slow_nets {
@@ -124,8 +147,9 @@ dict for {name net} $slow_nets {
         continue
     }
     set count [llength $loads]
-    set x [expr {([lindex $driver 0] + $sum_x / $count) / 2.0 / $units}]
-    set y [expr {([lindex $driver 1] + $sum_y / $count) / 2.0 / $units}]
+    set share [expr {[dict exists $loaded_drivers [get_full_name $net]] ? 0.05 : 0.5}]
+    set x [expr {([lindex $driver 0] + $share * ($sum_x / $count - [lindex $driver 0])) / $units}]
+    set y [expr {([lindex $driver 1] + $share * ($sum_y / $count - [lindex $driver 1])) / $units}]
     incr repeater_count
     insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location [list $x $y] \
         -buffer_name eco_repeater_$repeater_count -net_name eco_repeater_net_$repeater_count

@@ -187,6 +187,24 @@ By ``make signoff`` after the sign-off run, on the ECO stage's database:
 * scripts/spef_check.py on the stage's own extraction: every net whole,
   at both corners.
 
+A second ECO round, by hand
+---------------------------
+
+After the sign-off run, flow/eco.tcl (with ECO_INPUT, ECO_STAGE and a
+repeater beside any driver over its capacitance limit added) ran once
+more, by hand in a scratch folder, on the ECO stage's filled database
+with the sign-off run's own SPEF files. It put 4 repeaters on 4 nets
+(among them the SRAM outputs over their capacitance limit), resized 3
+cells for setup, and routed 1,995 nets again in 13.5 minutes, with no
+router or antenna violation left. Its own extraction with sign-off's
+rules then read setup met (WNS 0.000 ns), hold +0.051 ns, no capacitance
+miss, and 4 slew misses, all on one rib net of the clock trunk
+(clk_tap_230 to clk_tap_232 at 1.05 ns, which the repeater rule leaves
+alone); scripts/spef_check.py passed on it, and the clock-pin slew at
+typical stayed at 151.9 ps on the same 8 pins. No sign-off run was made
+on that database. The ECO stage of the Makefile now runs two rounds
+(build/eco1, then build/eco); that recipe has not run through make.
+
 Hand-off views
 --------------
 

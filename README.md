@@ -93,11 +93,15 @@ Closed:
   views. Every stage after the clock tree times on the kit's via
   resistances, and the routed stages on the kit's extraction rules for
   each corner, which read sign-off's slack to the picosecond.
-- The ECO stage: repeaters on the wires that the extraction shows slow,
-  slew, setup and hold repair, routing of what changed, and a check
-  (scripts/spef_check.py) that its extraction leaves no net cut apart.
-  On route-6 it took setup from -1.052 to -0.050 ns and data slew from
-  100 pins to 27.
+- The ECO stage: repeaters on the wires that the extraction shows slow
+  and beside drivers over their capacitance limit, slew, setup and hold
+  repair, routing of what changed, and a check (scripts/spef_check.py)
+  that its extraction leaves no net cut apart. On route-6 one round took
+  setup from -1.052 to -0.050 ns and data slew from 100 pins to 27; a
+  second round, run by hand on that database, read setup met, no
+  capacitance miss and 4 slew misses on one clock rib net by its own
+  extraction (no sign-off run on it). The Makefile now runs both rounds;
+  that recipe has not run through make.
 - `make signoff` ran end to end on route-6 (it rebuilt nothing after
   `make gds` and `make eco`): the whole sign-off run and the own checks.
 - On route-6: equivalence, RTL match, structure, crossings, placement,
@@ -111,15 +115,16 @@ Closed:
   with no wire in them, since the timer sees an extraction only once its
   SPEF is read back; flow/views.tcl now reads it back (clk-to-output of
   filt_valid at typical 1.95 ns, against 1.23 ns without wire).
-- CI from a clean clone of 0a6ac50: "6 passed, 0 failed" in 1,292 s.
+- CI from a clean clone of 2197d70: "6 passed, 0 failed" in 1,044 s.
 
 Open (signoff/pending):
 
 - Setup at the slow corner: one endpoint of the solver's operand-A read
-  at -0.050 ns after the ECO stage, which ran one round; a second round
-  would mend what the first round's routing moved.
+  at -0.050 ns after the ECO stage's one round (met after the second
+  round by hand, by the stage's own extraction).
 - Data slew on 27 pins (at most 1.062 ns) and capacitance on 3 SRAM dout
-  pins; the ECO stage's repair did not buffer the SRAM outputs.
+  pins (after the second round by hand: 4 slew pins on one clock rib
+  net, which the repeater rule leaves alone, and no capacitance miss).
 - Clock-pin slew at typical on the 8 registers of one gate clone
   (151.9 ps against 150); the clone is already the largest gate, so its
   registers are to be split between two clones.
@@ -150,7 +155,7 @@ platform files at `$FLOW_HOME`.
 | `make early` | the early sign-off run on the placed database |
 | `make xcheck` | the four-state check of the control outputs after reset |
 | `make gds` | scan, clock tree, global and detailed routing, fill and GDS |
-| `make eco` | the ECO stage on the filled database: extraction, repair and routing of the changes, RC connectivity check, fill and GDS (ECO_SPEF may name sign-off's slow parasitics) |
+| `make eco` | the ECO stage on the filled database: extraction, two rounds of repair and routing of the changes with an RC connectivity check each, fill and GDS (ECO_SPEF may name sign-off's slow parasitics) |
 | `make signoff` | GDS, ECO, the whole sign-off run and the own checks (skew and insertion, trunk rule, scan shift); SIGNOFF_FLAGS=--record renews runs/signoff.csv |
 | `make cases` | rewrites tests/cases from the model |
 
