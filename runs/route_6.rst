@@ -203,7 +203,13 @@ miss, and 4 slew misses, all on one rib net of the clock trunk
 alone); scripts/spef_check.py passed on it, and the clock-pin slew at
 typical stayed at 151.9 ps on the same 8 pins. No sign-off run was made
 on that database. The ECO stage of the Makefile now runs two rounds
-(build/eco1, then build/eco); that recipe has not run through make.
+(build/eco1, then build/eco). The second round's commands of that recipe
+(flow/eco.tcl with ECO_INPUT=eco1/dfb.odb and the first round's own SPEF
+files, scripts/spef_check.py, then flow/finish.tcl) were run by hand on
+route-6's first-round database and extraction in a scratch folder: 10
+minutes, the same 4 repeaters, setup met, hold +0.051 ns, the same 4 slew
+misses, both SPEF files whole, and the fill and GDS written. The recipe
+as a whole has not run through make.
 
 Hand-off views
 --------------

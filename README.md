@@ -101,7 +101,9 @@ Closed:
   second round, run by hand on that database, read setup met, no
   capacitance miss and 4 slew misses on one clock rib net by its own
   extraction (no sign-off run on it). The Makefile now runs both rounds;
-  that recipe has not run through make.
+  the second round's commands were run by hand on the first round's
+  output with the same result, and the recipe as a whole has not run
+  through make.
 - `make signoff` ran end to end on route-6 (it rebuilt nothing after
   `make gds` and `make eco`): the whole sign-off run and the own checks.
 - On route-6: equivalence, RTL match, structure, crossings, placement,
