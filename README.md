@@ -71,8 +71,8 @@ routed run, still sized its core from the synthesized area; the frozen
 RTL synthesizes 236 cells more, so it came out 0.46 um wider and missed
 the goal. Since 2197d70 the floorplan keeps the frozen outline (the
 frozen RTL's predicted utilization in it is 46.0%); no routed run has
-been made with it yet. Route-6 has 0.668 mm2 of standard cells. From the freeze on, CI runs coverage
-with the other function checks.
+been made with it yet. Route-6 has 0.668 mm2 of standard cells. From the
+freeze on, CI runs coverage with the other function checks.
 
 ## What is closed and what is open
 
