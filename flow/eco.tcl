@@ -123,6 +123,14 @@ foreach line [split $cap_report "\n"] {
     }
 }
 set units [$block getDbUnitsPerMicron]
+proc pin_xy {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
 set repeater_count 0
 dict for {name net} $slow_nets {
     set driver ""
@@ -130,11 +138,7 @@ dict for {name net} $slow_nets {
     set sum_x 0.0
     set sum_y 0.0
     foreach pin [get_pins -of_objects $net] {
-        set iterm [sta::sta_to_db_pin $pin]
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            lassign [[$iterm getInst] getLocation] x y
-        }
+        lassign [pin_xy $pin] x y
         if {[get_property $pin direction] eq "output"} {
             set driver [list $x $y]
         } elseif {[get_property $pin direction] eq "input"} {
@@ -156,6 +160,131 @@ dict for {name net} $slow_nets {
 }
 puts "ECO: $repeater_count repeaters on [dict size $slow_nets] slow nets"
 
+# CLOCK EDITS
+# Sign-off limits the slew at register clock pins to 150 ps at the typical
+# corner. A sdlclkp_4's rising output reaches that at about 47 fF (its table
+# at typical: 0.069 ns at 16 fF, 0.164 ns at 52 fF), and one clone of route-6
+# drove 48 fF (8 registers over 52 by 38 um) to 151.9 ps. A gate whose output
+# net carries more than 42 fF (0.137 ns) on the slow corner's wires is split:
+# a copy of it, on the same clock, enable and test enable nets, takes the half
+# of its registers farther from it, cut across the longer side of their box,
+# and stands at their centre.
+set gate_cap_limit 0.042
+proc net_total_cap {net} {
+    tee -quiet -variable report [list report_net -corner slow -digits 5 [get_full_name $net]]
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $report -> cap]} {
+        error "ECO: no capacitance in the report of [get_full_name $net]"
+    }
+    return $cap
+}
+proc centre {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    return [list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]]
+}
+set split_count 0
+foreach cell [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"] {
+    set gclk [get_pins -quiet [get_full_name $cell]/GCLK]
+    set net [get_nets -quiet -of_objects $gclk]
+    if {[llength $net] != 1 || [net_total_cap $net] <= $gate_cap_limit} {
+        continue
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend loads [concat [list $pin] [pin_xy $pin]]
+        }
+    }
+    if {[llength $loads] < 2} {
+        continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] gate_x gate_y
+    set distances [lmap part $parts {
+        lassign [centre $part] x y
+        expr {abs($x - $gate_x) + abs($y - $gate_y)}
+    }]
+    set moved [lindex $parts [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]]
+    incr split_count
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_eco$split_count"]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set clone_net [odb::dbNet_create $block "[[sta::sta_to_db_net $net] getName]_eco$split_count"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach load $moved {
+        set iterm [sta::sta_to_db_pin [lindex $load 0]]
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    lassign [centre $moved] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+}
+puts "ECO: $split_count clock gates split"
+
+# The tree's nets above the last buffer level carry the trunk rule and the
+# constraints' clock-path slew limit of 0.5 ns. One with a load pin over it
+# gets a clkbuf_16 halfway between its driver and its loads' centre, which
+# drives every load and whose net takes the rule too (route-6: 1.05 ns at
+# three taps 1,100 um from their rib driver).
+set clock_slew_limit 0.5
+set clock_repeater_count 0
+set slow_clock_nets {}
+foreach net [get_nets *] {
+    set rule [[sta::sta_to_db_net $net] getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+            set driver [pin_xy $pin]
+        } elseif {[get_property $pin direction] eq "input"} {
+            lappend loads [concat [list $pin] [pin_xy $pin]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$driver ne "" && [llength $loads] > 0 && $worst > $clock_slew_limit} {
+        lappend slow_clock_nets [list $rule $driver $loads]
+    }
+}
+foreach entry $slow_clock_nets {
+    lassign $entry rule driver loads
+    lassign [centre $loads] x y
+    set x [expr {([lindex $driver 0] + 0.5 * ($x - [lindex $driver 0])) / $units}]
+    set y [expr {([lindex $driver 1] + 0.5 * ($y - [lindex $driver 1])) / $units}]
+    incr clock_repeater_count
+    set name eco_clock_repeater_$clock_repeater_count
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [lmap load $loads {lindex $load 0}] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    # insert_buffer may add a number to the names given, so the new net is
+    # found from a load
+    set new_net [[sta::sta_to_db_pin [lindex $loads 0 0]] getNet]
+    if {![string match "${name}*" [[[$new_net getFirstOutput] getInst] getName]]} {
+        error "ECO: no repeater found on [$new_net getName]"
+    }
+    $new_net setSigType CLOCK
+    $new_net setNonDefaultRule $rule
+}
+puts "ECO: $clock_repeater_count clock repeaters"
+
 # EDITS
 # On the routed parasitics: slew and capacitance, then setup, then hold.
 # Registers, latches and clock gates keep their masters through the slew and
@@ -164,11 +293,35 @@ puts "ECO: $repeater_count repeaters on [dict size $slow_nets] slow nets"
 set_dont_touch [all_registers]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
+# The resizer stops with RSZ-3006 where it would buffer a set of loads that
+# holds a dont_touch pin, such as a clock gate's enable (route-7's first
+# round, net13015 into u_cpi_ctrl.u_config_gate.u_cell/GATE). Such a net is
+# then left as it is and the step runs again, up to 20 times; each net so
+# left is named in the log.
+proc repair_leaving_held_nets {args} {
+    for {set attempt 0} {$attempt < 20} {incr attempt} {
+        if {![catch {tee -variable output $args} message]} {
+            return
+        }
+        set trace $::errorInfo
+        if {![regexp {RSZ-3006} $message] || ![regexp {RSZ-3006\][^\n]* for net (\S+)} $output -> name]} {
+            error $message $trace
+        }
+        puts "ECO: net $name left as it is: its loads include a held pin"
+        set_dont_touch [get_nets $name]
+        lappend ::held_nets $name
+    }
+    error "ECO: [lindex $args 0] stopped 20 times on held loads"
+}
+set held_nets {}
+repair_leaving_held_nets repair_design -slew_margin 10 -cap_margin 10
+repair_leaving_held_nets repair_timing -setup -setup_margin 0.05
 # Hold buffers go in front of register pins, which dont_touch forbids
 unset_dont_touch [all_registers]
 unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
+foreach name $held_nets {
+    unset_dont_touch [get_nets $name]
+}
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
 # HOLD DELAY CELLS
@@ -264,6 +417,17 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: $touched nets routed again"
+
+# Antenna repair reroutes its nets globally, and without -allow_congestion
+# it marks their guides congested wherever the stage's other nets crowd a
+# gcell, which detailed routing then refuses (DRT-0352, in a trial of this
+# stage with clock repeaters on route-6's ECO database, with jumpers and with
+# diodes only). As for the stage's own incremental route, congestion is left
+# to detailed routing.
+rename repair_antennas repair_antennas_strict
+proc repair_antennas {args} {
+    repair_antennas_strict {*}$args -allow_congestion
+}
 
 # Should the router still meet a wire that it cannot read, every signal wire
 # goes and the design is routed again from the guides.
