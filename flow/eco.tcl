@@ -429,21 +429,48 @@ proc repair_antennas {args} {
     repair_antennas_strict {*}$args -allow_congestion
 }
 
-# Should the router still meet a wire that it cannot read, every signal wire
-# goes and the design is routed again from the guides.
-if {$touched > 0} {
-    if {[catch {route_in_detail $stage_dir/drc.rpt} message]} {
-        if {![string match "*DRT-1010*" $message]} {
-            error $message
+# The router can stop on a pin of an untouched net that has no access point
+# (DRT-1231: two register reset pins in route-7's first round, after 1,871
+# nets had lost their wires). Those nets lose their wires too and the route
+# runs again, up to three times. Should the router meet a wire that it cannot
+# read (DRT-1010), every signal wire goes and the design is routed again
+# from the guides.
+proc route_after_edits {} {
+    global block stage_dir
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        if {![catch {tee -variable output [list route_in_detail $stage_dir/drc.rpt]} message]} {
+            return
         }
-        puts "ECO: $message; every signal net is routed again"
-        foreach net [$block getNets] {
-            if {![$net isSpecial]} {
-                destroy_wire $net
+        set trace $::errorInfo
+        if {[string match "*DRT-1010*" $message]} {
+            puts "ECO: $message; every signal net is routed again"
+            foreach net [$block getNets] {
+                if {![$net isSpecial]} {
+                    destroy_wire $net
+                }
             }
+            route_in_detail $stage_dir/drc.rpt
+            return
         }
-        route_in_detail $stage_dir/drc.rpt
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {![string match "*DRT-1231*" $message] || [llength $pins] == 0} {
+            error $message $trace
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "ECO: no instance for pin $pin of DRT-1231"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            puts "ECO: DRT-1231 at $pin; net [$net getName] is routed again"
+            destroy_wire $net
+        }
     }
+    error "ECO: detailed routing stopped on DRT-1231 three times"
+}
+if {$touched > 0} {
+    route_after_edits
 }
 tee -file $stage_dir/antenna.rpt {check_antennas}
 tee -file $stage_dir/check_placement.rpt {check_placement -verbose}
