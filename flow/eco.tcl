@@ -238,7 +238,11 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"] {
 puts "ECO: $split_count clock gates split"
 
 # The tree's nets above the last buffer level carry the trunk rule and the
-# constraints' clock-path slew limit of 0.5 ns. One with a load pin over it
+# constraints' clock-path slew limit of 0.5 ns. Only clock nets count: the
+# clock tree stage also gave the rule to data nets between two of the
+# placer's clkbuf_2 wire buffers (193 on route-7), and a clkbuf_16 halfway
+# along such a net, routed on met1 and met2 from an SRAM output, left 1.30 ns
+# at its own input (a trial on route-6). One with a load pin over it
 # gets a clkbuf_16 halfway between its driver and its loads' centre, which
 # drives every load and whose net takes the rule too (route-6: 1.05 ns at
 # three taps 1,100 um from their rib driver).
@@ -246,8 +250,9 @@ set clock_slew_limit 0.5
 set clock_repeater_count 0
 set slow_clock_nets {}
 foreach net [get_nets *] {
-    set rule [[sta::sta_to_db_net $net] getNonDefaultRule]
-    if {$rule eq "NULL"} {
+    set db_net [sta::sta_to_db_net $net]
+    set rule [$db_net getNonDefaultRule]
+    if {$rule eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
         continue
     }
     set driver ""
