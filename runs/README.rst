@@ -134,6 +134,17 @@ gates and repair buffers, without macros.
      - 77,134 (with taps)
      - 0.668
 
+   * - route-7
+     - 1949679 from a clean clone, ECO at 35c7687 to e46593a
+     - frozen outline, routed and filled; ECO stage stopped (RSZ-3006, DRT-1231), no sign-off verdict
+     - -0.208 (filled, sign-off's rules, own extraction)
+     - -0.208
+     - +0.012 (filled, own extraction)
+     - 0
+     - 0 (router)
+     - 
+     - 
+
 Records:
 
 * synth_sizing.rst: the lane count from the two syntheses.
@@ -151,3 +162,5 @@ Records:
 * route_5.rst: the tree of cts-3 and those fixes, routed and signed off.
 * route_6.rst: the frozen RTL on the kit's wire model, the ECO stage and
   the first whole `make signoff`.
+* route_7.rst: the frozen outline from a clean clone, and the ECO stage's
+  stops and fixes.

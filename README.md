@@ -20,6 +20,14 @@ pins against 150), and the die-area goal (0.46 um wider than the outline
 fixed at the freeze). Clock skew, insertion delay and the trunk rule
 also miss their targets by the project's own checks.
 
+Route-7, `make signoff` from a clean clone of 1949679, was the first
+routed run on the frozen outline. It routed and filled with no overflow
+and no router violation, but its ECO stage stopped in the first round
+(RSZ-3006, then DRT-1231 after the first fix), so it has no sign-off
+verdict. The ECO stage at e46593a carries fixes for both stops and the
+clock edits below; it has not run through on route-7, and the figures
+below stay route-6's (runs/route_7.rst).
+
 ## Targets
 
 Figures from route-6: the flow of commits 8c5ad88 to 173cd8d from
@@ -71,7 +79,9 @@ routed run, still sized its core from the synthesized area; the frozen
 RTL synthesizes 236 cells more, so it came out 0.46 um wider and missed
 the goal. Since 2197d70 the floorplan keeps the frozen outline (the
 frozen RTL's predicted utilization in it is 46.0%); no routed run has
-been made with it yet. Route-6 has 0.668 mm2 of standard cells. From the
+been made with it yet. Route-7 (runs/route_7.rst) kept the frozen outline
+from a clean clone but reached no sign-off verdict. Route-6 has 0.668 mm2
+of standard cells. From the
 freeze on, CI runs coverage with the other function checks.
 
 ## What is closed and what is open
@@ -93,6 +103,15 @@ Closed:
   views. Every stage after the clock tree times on the kit's via
   resistances, and the routed stages on the kit's extraction rules for
   each corner, which read sign-off's slack to the picosecond.
+- Since 35c7687 to e46593a the ECO stage also splits a clock gate whose
+  output carries over 42 fF, puts a clkbuf_16 on a clock trunk net with
+  a load over the 0.5 ns clock-path slew limit, runs antenna repair with
+  `-allow_congestion` (it stopped on DRT-0352 in a trial without), leaves
+  a net alone where the resizer stops on a held load (RSZ-3006), and
+  routes again a net whose pin has no access point (DRT-1231). Only the
+  first of these fixes has run on route-7, and none through a whole
+  round of it; the RSZ-3006 handling and the clock edits ran in a trial
+  on route-6's ECO database, the DRT-1231 handling has not run.
 - The ECO stage: repeaters on the wires that the extraction shows slow
   and beside drivers over their capacitance limit, slew, setup and hold
   repair, routing of what changed, and a check (scripts/spef_check.py)
@@ -128,16 +147,25 @@ Open (signoff/pending):
   pins (after the second round by hand: 4 slew pins on one clock rib
   net, which the repeater rule leaves alone, and no capacitance miss).
 - Clock-pin slew at typical on the 8 registers of one gate clone
-  (151.9 ps against 150); the clone is already the largest gate, so its
-  registers are to be split between two clones.
+  (151.9 ps against 150); the ECO stage now splits such a gate, with no
+  sign-off run on it yet.
 - The die-area goal: route-6 predates the floorplan that keeps the
-  frozen outline (above), and a whole rebuild with it has not run.
+  frozen outline; route-7 keeps it but has no sign-off verdict.
+- The ECO stage at e46593a has not run through on any database, and no
+  `make signoff` from a clean checkout has reached a verdict on the
+  frozen outline.
+- The clock tree stage gives the trunk rule to data nets between two
+  clkbuf_2 wire buffers of the placer (193 on route-7); the fix in
+  flow/cts.tcl needs a whole rebuild and is not made.
 - Clock skew and insertion delay. Skew stays above 1 ns when routed: the
   enable checks of the clock gates set much of it, and enables registered
   beside their gates would be an RTL change. The far rib drivers of the
   clk spine carry up to 0.63 pF of trunk wire, and their taps then take
   1.1 ns; a repeater on the long ribs would shorten insertion.
-- The trunk rule share.
+- The trunk rule share. The worst rib nets carry their off-rule wire on
+  met2 and met1, outside guides that lie on met3 and met4; the global
+  route stage plans them with the rule off (reasoning from wire and
+  guide lengths, not tested).
 - Repeated set-up code between flow/cts.tcl, flow/corners.tcl,
   flow/session.tcl and flow/views.tcl.
 
