@@ -11,7 +11,7 @@ QT_QPA_PLATFORM := offscreen
 
 export BUILD_DIR THREADS QT_QPA_PLATFORM
 
-SESSION := flow/session.tcl flow/settings.tcl constraints/grade.tcl
+SESSION := flow/session.tcl flow/setup.tcl flow/settings.tcl constraints/grade.tcl
 CONSTRAINTS := constraints/dfb_func.sdc constraints/dfb_shift.sdc
 
 .DELETE_ON_ERROR:

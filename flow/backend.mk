@@ -4,7 +4,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff-full
 # --record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 SLOW_SPEF = $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
-BACKEND_SESSION := flow/settings.tcl constraints/grade.tcl
+BACKEND_SESSION := flow/setup.tcl flow/settings.tcl constraints/grade.tcl
 ROUTED_SESSION := flow/corners.tcl $(BACKEND_SESSION)
 
 # SCAN

@@ -1,18 +1,12 @@
 # Session for the stages after the clock tree: slow and fast corners, the
 # stage's input database, propagated clocks and the functional constraints.
 # The caller sets stage_name and input_db (a path below the build folder).
-set flow_dir [file dirname [file normalize [info script]]]
-set root_dir [file dirname $flow_dir]
-set build_dir [file normalize $::env(BUILD_DIR)]
-source $flow_dir/settings.tcl
-source $root_dir/constraints/grade.tcl
-set_thread_count $::env(THREADS)
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # Scan enable and test mode stay free, so their nets are buffered and shift
 # paths get hold repair.
 set flow_test_free 1
-set stage_dir $build_dir/$stage_name
-file mkdir $stage_dir
+open_stage $stage_name
 
 # CORNERS
 # Setup is repaired at the slow corner and hold at both. Each corner is a
@@ -21,9 +15,6 @@ file mkdir $stage_dir
 # late cell derate and SRAM check scale (route-8: fast setup 0.467 ns under
 # sign-off's figure).
 set slow_corner $grade_corner
-set fast_corner ff_n40C_1v95
-set fast_lib [string map [list $slow_corner $fast_corner] $slow_lib]
-set sram_libs [grade::write_sram_liberty $build_dir/lib]
 foreach lib [concat [list $slow_lib $fast_lib] $sram_libs] {
     read_liberty $lib
 }
@@ -32,11 +23,7 @@ define_scene slow -mode slow -liberty [concat [list $slow_lib] $sram_libs]
 set_mode fast
 define_scene fast -mode fast -liberty [concat [list $fast_lib] $sram_libs]
 
-read_db $build_dir/$input_db
-set block [ord::get_db_block]
-foreach pattern $dont_use_cells {
-    set_dont_use [get_lib_cells */sky130_fd_sc_hd__$pattern]
-}
+read_stage_db $input_db
 
 # Parasitics that the caller names in corner_spef (scene to file) are read
 # ahead of the constraints, because the port budgets take their reference

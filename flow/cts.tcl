@@ -1,33 +1,22 @@
-set flow_dir [file dirname [file normalize [info script]]]
-set root_dir [file dirname $flow_dir]
-set build_dir [file normalize $::env(BUILD_DIR)]
-source $flow_dir/settings.tcl
-source $root_dir/constraints/grade.tcl
-set_thread_count $::env(THREADS)
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # Scan enable and test mode stay free, so their nets are buffered and shift
 # paths get hold repair.
 set flow_test_free 1
-set stage_dir $build_dir/cts
-file mkdir $stage_dir
+open_stage cts
 
 # CORNERS
 # Setup is repaired at the slow corner and hold at both. The grade derates
 # are the slow corner's and hold for both, which is pessimistic for fast hold.
-set fast_lib [string map {ss_100C_1v60 ff_n40C_1v95} $slow_lib]
 define_corners slow fast
 read_liberty -corner slow $slow_lib
 read_liberty -corner fast $fast_lib
-foreach lib [grade::write_sram_liberty $build_dir/lib] {
+foreach lib $sram_libs {
     read_liberty -corner slow $lib
     read_liberty -corner fast $lib
 }
 
-read_db $build_dir/scan/dfb.odb
-set block [ord::get_db_block]
-foreach pattern $dont_use_cells {
-    set_dont_use [get_lib_cells */sky130_fd_sc_hd__$pattern]
-}
+read_stage_db scan/dfb.odb
 
 read_sdc $root_dir/constraints/dfb_func.sdc
 kit_rc

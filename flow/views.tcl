@@ -1,19 +1,13 @@
 # One corner a session: with several loaded, every timing model would get the
 # slow corner's clock-to-output and hide hold misses in the parent.
-set flow_dir [file dirname [file normalize [info script]]]
-set root_dir [file dirname $flow_dir]
-set build_dir [file normalize $::env(BUILD_DIR)]
-source $flow_dir/settings.tcl
-source $root_dir/constraints/grade.tcl
-set_thread_count $::env(THREADS)
-set stage_dir $build_dir/views
-file mkdir $stage_dir
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+open_stage views
 
 set corner $::env(VIEW_CORNER)
 set slow_corner $grade_corner
 set ::grade_corner $corner
 read_liberty [string map [list $slow_corner $corner] $slow_lib]
-foreach lib [grade::write_sram_liberty $build_dir/lib] {
+foreach lib $sram_libs {
     read_liberty $lib
 }
 read_db $build_dir/eco/dfb.odb

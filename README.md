@@ -187,14 +187,10 @@ judge):
 - Commits after b46123e that no full run has used: the corners session
   per scene, the cell shift at the router's box edges (route-9's last ECO
   round still retried a DRT-1231, on u_cov_est.entry_addr[0]), the
-  clock tree helpers in one file, and the pads' trunk rule.
-- Repeated set-up code between flow/cts.tcl, flow/corners.tcl,
-  flow/session.tcl and flow/views.tcl (the clock tree helpers now live in
-  flow/clock_balance.tcl alone; after that change the clock tree stage
-  placed every cell of route-8's scan database as before, with two wire
-  buffers mirrored the other way). flow/cts.tcl and
-  scripts/trunk_rule.tcl each trace the clock network in their own code,
-  so that the check does not lean on the flow.
+  clock tree helpers in one file, the pads' trunk rule, and the set-up
+  lines that the stage sessions share in flow/setup.tcl.
+- flow/cts.tcl and scripts/trunk_rule.tcl each trace the clock network
+  in their own code, so that the check does not lean on the flow.
 
 ## Building
 
