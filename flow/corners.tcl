@@ -15,6 +15,7 @@ open_stage $stage_name
 # late cell derate and SRAM check scale (route-8: fast setup 0.467 ns under
 # sign-off's figure).
 set slow_corner $grade_corner
+set sram_libs [grade::write_sram_liberty $build_dir/lib]
 foreach lib [concat [list $slow_lib $fast_lib] $sram_libs] {
     read_liberty $lib
 }

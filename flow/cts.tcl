@@ -11,7 +11,7 @@ open_stage cts
 define_corners slow fast
 read_liberty -corner slow $slow_lib
 read_liberty -corner fast $fast_lib
-foreach lib $sram_libs {
+foreach lib [grade::write_sram_liberty $build_dir/lib] {
     read_liberty -corner slow $lib
     read_liberty -corner fast $lib
 }

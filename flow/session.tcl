@@ -7,6 +7,6 @@ set flow_test_free 1
 # The slow corner only: placement is judged there, and the derates in the
 # grade script hold one corner per session.
 read_liberty $slow_lib
-foreach lib $sram_libs {
+foreach lib [grade::write_sram_liberty $build_dir/lib] {
     read_liberty $lib
 }

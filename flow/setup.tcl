@@ -5,10 +5,9 @@ source $flow_dir/settings.tcl
 source $root_dir/constraints/grade.tcl
 set_thread_count $::env(THREADS)
 
-# LIBERTY FILES
+# FAST CORNER LIBERTY
 set fast_corner ff_n40C_1v95
 set fast_lib [string map [list $grade_corner $fast_corner] $slow_lib]
-set sram_libs [grade::write_sram_liberty $build_dir/lib]
 
 # STAGE FOLDER AND DATABASE
 proc open_stage {name} {

@@ -7,7 +7,7 @@ set corner $::env(VIEW_CORNER)
 set slow_corner $grade_corner
 set ::grade_corner $corner
 read_liberty [string map [list $slow_corner $corner] $slow_lib]
-foreach lib $sram_libs {
+foreach lib [grade::write_sram_liberty $build_dir/lib] {
     read_liberty $lib
 }
 read_db $build_dir/eco/dfb.odb
