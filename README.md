@@ -191,6 +191,12 @@ judge):
   lines that the stage sessions share in flow/setup.tcl.
 - flow/cts.tcl and scripts/trunk_rule.tcl each trace the clock network
   in their own code, so that the check does not lean on the flow.
+- The clock tree stage's mirroring turns two wire buffers (wire19503 and
+  wire19504 on route-9's scan database) S or FS when only the build
+  folder's path or the text of the set-up scripts differs. The stage of
+  50c3052 gave both orientations in two build folders. Its timing, skew
+  and placement reports do not change, but a comparison of written DEF
+  files must allow for it.
 
 ## Building
 
