@@ -507,17 +507,22 @@ The power grid has followpins on met1, straps on met4 (vertical) and met5
 rings. Static drop is at most 3% per rail with 8 mW for each SRAM, fed at
 the met5 strap ends on the west and east edges.
 
-The clock tree has a trunk from the south-edge clock pin up the centre
-gap into the band, a spine along the band cut into sections of two ribs,
-each driven by its own clkbuf_16 (paralleled drivers on one net gave the
-far taps 0.79 ns of slew), and ribs about every 300 um. Clock gates are
-cloned to at most 24 registers each, placed at their registers' centroid,
-and early groups of sinks are delayed to the latest gated group. Trunk, spine and ribs are on met3 and met4
-at double width and spacing. The skew limit is 0.6 ns read as the timer
-reports it (late launch against early capture, less the reconvergence
-credit at the last common cell), so each nanosecond of clock path below
-the last common buffer costs 0.18 ns of skew, and the unshared path is
-kept near 1.5 ns.
+The clock tree starts at two clkbuf_16 trunk drivers beside the
+south-edge clock pin, one for each half of the spine. The spine runs
+along the band with one section driver for each rib, placed 0.4 of the
+way from the centre to its rib, and the ribs stand about every 300 um.
+A rib's gates and buffers are cut by height into taps of 12, and each
+group of four taps has a rib driver on the spine. A rib net over 0.17 pF
+on placement parasitics gets a repeater on the rib, where the wire
+above it equals the wire below. Clock gates are cloned to at most 8
+registers within 100 um, placed at their registers' centroid, and early
+groups of sinks are delayed by pads to the latest gated group, first at
+the clock tree stage and again on the routed parasitics in the ECO
+stage. Trunk, spine, ribs and taps are on met3 and met4 at double width
+and spacing. The skew limit is 0.6 ns read as the timer reports it
+(late launch against early capture, less the reconvergence credit at
+the last common cell), so each nanosecond of clock path below the last
+common buffer costs 0.18 ns of skew.
 
 Skew is taken over pairs of register, latch and macro clock pins joined
 by a data path. A pair whose capture is a clock gate's enable is left

@@ -35,7 +35,7 @@ proc is_pad {inst} {
 
 proc is_own_tree {inst} {
     set name [$inst getName]
-    foreach pattern {clk_trunk ring_clk_trunk clk_spine_* clk_rib_* clk_tap_* clk_macro_*} {
+    foreach pattern {clk_trunk* ring_clk_trunk clk_spine_* clk_rib_* clk_tap_* clk_macro_*} {
         if {[string match $pattern $name]} {
             return 1
         }
@@ -105,7 +105,7 @@ proc rib_driver_of {iterm} {
         if {[string match clk_rib_* [$inst getName]]} {
             return $inst
         }
-        if {[$inst getName] eq "clk_trunk" || [string match clk_spine_* [$inst getName]]} {
+        if {[string match clk_trunk* [$inst getName]] || [string match clk_spine_* [$inst getName]]} {
             return ""
         }
         set net [[$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]] getNet]

@@ -92,7 +92,7 @@ proc move_pins {pins net} {
 proc input_pins {net skip} {
     set pins {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne $skip} {
+        if {[$iterm isInputSignal] && [lsearch -exact $skip [$iterm getInst]] < 0} {
             lassign [centre_of [$iterm getInst]] x y
             lappend pins [list $iterm $x $y]
         }
@@ -122,20 +122,27 @@ set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set step [expr {round(15.0 * $units)}]
 
 # CLOCK TRUNK
+# One trunk driver for each half of the spine, side by side at the port
 set root_net [[$block findBTerm clk] getNet]
-set trunk [new_driver clkbuf_16 clk_trunk]
-place_cell $trunk $centre_x [expr {$south_top + $step}]
-[$trunk findITerm A] connect $root_net
+set trunks {}
+foreach side {west east} sign {-1 1} {
+    set trunk [new_driver clkbuf_16 clk_trunk_$side]
+    place_cell $trunk [expr {$centre_x + $sign * $step}] [expr {$south_top + $step}]
+    [$trunk findITerm A] connect $root_net
+    dict set trunks $side $trunk
+}
 
 # SPINE
-# One section per rib. A section driver sits a fifth of the way out to its
-# rib: with the drivers at the centre the outer sections were 0.32 ns slower
-# than the inner ones, and at 0.35 of the way the trunk net went over the
-# 0.5 ns clock slew limit.
+# One section per rib, driven from its half's trunk and placed 0.4 of the
+# way out to its rib. With one trunk driver and the sections a fifth of the
+# way out, the trunk net carried 0.26 pF and the outer sections 0.28 pF, and
+# the farthest taps came 0.2 ns later (trials on route-9's scan database,
+# with the rib repeaters: clk target 3.423 ns there, 3.272 ns here, where
+# the trunk nets carry 0.19 and 0.21 pF and no section over 0.23 pF).
 set rib_pitch 300.0
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set rib_count [expr {max(2, round($core_width / ($rib_pitch * $units)))}]
-set section_reach 0.2
+set section_reach 0.4
 set rib_x {}
 set section_nets {}
 set west 0
@@ -144,14 +151,16 @@ for {set i 0} {$i < $rib_count} {incr i} {
     set x [expr {[$core xMin] + round(($i + 0.5) * $core_width / $rib_count)}]
     lappend rib_x $x
     if {$x < $centre_x} {
+        set side west
         set section [new_driver clkbuf_16 clk_spine_west_[incr west]]
         set offset [expr {-$west * $step}]
     } else {
+        set side east
         set section [new_driver clkbuf_16 clk_spine_east_[incr east]]
         set offset [expr {$east * $step}]
     }
     place_cell $section [expr {round($centre_x + $offset + $section_reach * ($x - $centre_x))}] $spine_y
-    [$section findITerm A] connect [output_net $trunk]
+    [$section findITerm A] connect [output_net [dict get $trunks $side]]
     lappend section_nets [output_net $section]
 }
 
@@ -221,7 +230,7 @@ set free_count 0
 foreach port {clk ring_clk} {
     set net [[$block findBTerm $port] getNet]
     set pins {}
-    foreach pin [input_pins $net $trunk] {
+    foreach pin [input_pins $net [dict values $trunks]] {
         set inst [[lindex $pin 0] getInst]
         if {![is_gate $inst] && ![[$inst getMaster] isBlock]} {
             lappend pins $pin
@@ -266,12 +275,12 @@ set tap_span [expr {300.0 * $units}]
 set taps_per_driver 4
 set rib_pins {}
 set sink_count 0
-foreach pin [input_pins $root_net $trunk] {
+foreach pin [input_pins $root_net [dict values $trunks]] {
     dict lappend rib_pins [nearest_rib [lindex $pin 1]] $pin
     incr sink_count
 }
 set tap_count 0
-set rib_driver_count 0
+set rib_drivers {}
 dict for {rib pins} $rib_pins {
     set groups {}
     foreach piece [cut_by_height $pins $tap_size] {
@@ -295,10 +304,40 @@ dict for {rib pins} $rib_pins {
         [$driver findITerm A] connect [lindex $section_nets $rib]
         place_cell $driver [lindex $rib_x $rib] [expr {$spine_y + (2 * $index - 1) * $step / 3}]
         incr index
-        incr rib_driver_count
+        lappend rib_drivers $driver
     }
 }
-puts "clock trunk: $rib_count spine sections, $rib_driver_count rib drivers, $tap_count taps over $sink_count sinks; $gate_count gates and $clone_count clones, $free_count free register buffers, $macro_count SRAM pin drivers"
+
+# RIB REPEATERS
+# A rib net over 0.17 pF on placement parasitics gets a clkbuf_16 halfway to
+# its taps' centre, which drives every tap, so that the balance below and the
+# ECO stage's balance see it. Route-9's rib nets routed to 1.0 to 1.75 times
+# this estimate (the most under the die centre), seven of them went over the
+# 0.5 ns clock slew limit, and the ECO stage's repeaters on them left their
+# taps 0.3 to 0.6 ns after every other group, where no pad could be taken out.
+# The estimate leaves out the wires of ideal clocks.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set rib_repeater_cap 0.17e-12
+set rib_repeater_count 0
+foreach driver $rib_drivers {
+    set net [output_net $driver]
+    if {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] < $rib_repeater_cap} {
+        continue
+    }
+    set taps [input_pins $net ""]
+    set repeater [new_driver clkbuf_16 "[$driver getName]_far"]
+    move_pins $taps [output_net $repeater]
+    [$repeater findITerm A] connect $net
+    lassign [centre_of $driver] x y
+    set sum_y 0
+    foreach tap $taps {
+        incr sum_y [lindex $tap 2]
+    }
+    place_cell $repeater $x [expr {($y + $sum_y / [llength $taps]) / 2}]
+    incr rib_repeater_count
+}
+puts "clock trunk: $rib_count spine sections, [llength $rib_drivers] rib drivers and $rib_repeater_count rib repeaters, $tap_count taps over $sink_count sinks; $gate_count gates and $clone_count clones, $free_count free register buffers, $macro_count SRAM pin drivers"
 
 # RING CLOCK
 # The builder roots its tree at the sinks' centre, which left a 0.56 ns slew

@@ -147,7 +147,7 @@ proc tree_part {net} {
         return port
     }
     set name [[$driver getInst] getName]
-    foreach {pattern part} {clk_trunk trunk ring_clk_trunk trunk clk_spine_* spine clk_rib_* rib
+    foreach {pattern part} {clk_trunk* trunk ring_clk_trunk trunk clk_spine_* spine clk_rib_* rib
                              clk_tap_* tap clk_pad_* pad eco_clock_repeater* "ECO repeater"} {
         if {[string match $pattern $name]} {
             return $part
