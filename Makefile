@@ -15,7 +15,7 @@ SESSION := flow/session.tcl flow/setup.tcl flow/settings.tcl constraints/grade.t
 CONSTRAINTS := constraints/dfb_func.sdc constraints/dfb_shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-lanes4 floorplan pdn place ci ci-place check-floorplan early xcheck cases clean FORCE
+.PHONY: all synth synth-lanes4 synth-area floorplan pdn place ci ci-place check-floorplan early xcheck cases clean FORCE
 
 all: views check-floorplan
 
@@ -57,6 +57,15 @@ $(BUILD)/synth-lanes4/dfb.v: $(BUILD)/synth-lanes4/inputs.sha256
 	$(call run,synth-lanes4,$(BUILD)/synth-lanes4,SYNTH_DIR=$(BUILD_DIR)/synth-lanes4 RTL_FILES="$(RTL_FILES)" LANES=4 $(YOSYS) -c flow/synth.tcl)
 
 synth-lanes4: $(BUILD)/synth-lanes4/dfb.v
+
+# Sizing record only: two lanes mapped for area
+$(BUILD)/synth-area/inputs.sha256: $(RTL_FILES) scripts/area_cells.tcl flow/settings.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/synth-area/stat.txt: $(BUILD)/synth-area/inputs.sha256
+	$(call run,synth-area,$(BUILD)/synth-area,SYNTH_DIR=$(BUILD_DIR)/synth-area RTL_FILES="$(RTL_FILES)" $(YOSYS) -c scripts/area_cells.tcl)
+
+synth-area: $(BUILD)/synth-area/stat.txt
 
 # FLOORPLAN
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/dfb.v flow/floorplan.tcl $(SESSION) $(CONSTRAINTS) FORCE

@@ -153,7 +153,7 @@ gates and repair buffers, without macros.
      - +0.116 (sign-off, both modes, fast corner)
      - 0
      - 0 (router and DRC deck)
-     - 77,562 (with taps)
+     - 77,562 (sign-off, placed cells)
      - 0.670
 
    * - route-9
@@ -164,7 +164,7 @@ gates and repair buffers, without macros.
      - +0.115 (sign-off, both modes, fast corner)
      - 0
      - 0 (router and DRC deck)
-     - 78,327 (with taps)
+     - 78,327 (sign-off, placed cells)
      - 0.678
 
 Records:

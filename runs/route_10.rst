@@ -1,0 +1,114 @@
+Route 10: the third clock tree design, and release 1.0
+======================================================
+
+Route-9 passed sign-off but missed clk skew (0.852 ns), clk insertion
+(3.806 ns) and the trunk share (80.00%). Its latest sinks sat behind the
+seven clock repeaters that the ECO stage's first round put on long rib
+nets, and the balance in the second round could not pull them in. This
+record covers the reading of route-9's databases that led to the third
+tree design, the trials of that design at the clock tree and global
+route stages, and route-10, the run of it from a clean clone.
+
+Where route-9's late tail came from
+-----------------------------------
+
+We read the rib nets of route-9 on placement parasitics at the clock
+tree stage and on the ECO stage's extraction of the filled database
+(its first input), with one script for both.
+
+* On the routed wires the rib nets carried 1.0 to 1.2 times their
+  placement estimate, except under the die centre: rib 5's nets routed
+  to 1.55 to 1.75 times (clk_rib_5_2, 0.174 pF estimated and 0.304 pF
+  routed, 0.502 ns of slew at its taps). Such a net carries about twice
+  the wire of its farthest tap's distance (1,398 um of met3 and met4 on
+  clk_rib_5_2 for a tap 633 um away), since the taps of one driver
+  spread 300 um across the rib.
+* The seven nets over the ECO stage's 0.5 ns clock slew rule were the
+  four longest ribs (over 1,200 um, 0.36 to 0.46 pF) and three of rib 5.
+* Behind the repeater on clk_rib_5_7 the path took 0.215 ns of wire
+  delay to the repeater (its input slew 0.557 ns) and 0.702 ns in it,
+  and reached cpi_count[7] at 3.805 ns. After the ECO stage that net had
+  244 um on met1 and 566 um on met2 (39.29% on the rule; 75.06% after
+  the route stage).
+* The outer spine sections and the trunk were slow too: clk_trunk drove
+  0.262 pF at the clock tree stage (0.669 ns), and the westmost section
+  0.281 pF (0.737 ns), against 0.47 ns for the inner sections.
+
+Changes (2d3cafb, with the set-up of the stage sessions in flow/setup.tcl)
+--------------------------------------------------------------------------
+
+* A rib net over 0.17 pF on placement parasitics gets a clkbuf_16
+  repeater on the rib, halfway to its taps' centre, at the clock tree
+  stage. Both balances then see it, and the ECO stage should find no
+  clock net over its slew rule.
+* Two trunk drivers, one for each half of the spine, side by side at the
+  clock pin, and the section drivers 0.4 of the way out to their ribs
+  (0.2 before).
+
+Trials on route-9's scan database
+---------------------------------
+
+Each trial ran the clock tree stage (``THREADS=6``) on route-9's scan
+database, and scripts/clock_skew.tcl read the result on placement
+parasitics. The clk target is the clock tree stage's own balance target
+for gated groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - rib repeaters
+     - clk target
+     - clk insertion
+     - clk skew
+   * - route-9 (one trunk driver, sections at 0.2)
+     - 0
+     - 3.226 ns
+     - 3.454 ns
+     - 0.908 ns
+   * - repeaters halfway to the taps' centre
+     - 32
+     - 3.423 ns
+     - 3.669 ns
+     - 0.951 ns
+   * - repeaters where the wire above equals the wire below
+     - 32
+     - 3.425 ns
+     - 3.776 ns
+     - 1.041 ns
+   * - repeaters halfway, sections at 0.27
+     - 32
+     - 3.480 ns
+     - 3.705 ns
+     - 0.937 ns
+   * - repeaters halfway, two trunk drivers, sections at 0.4 (taken)
+     - 32
+     - 3.272 ns
+     - 3.448 ns
+     - 0.976 ns
+   * - repeaters halfway, two trunk drivers, sections at 0.5
+     - 32
+     - 3.306 ns
+     - 3.501 ns
+     - 0.952 ns
+
+The repeaters alone put a stage in front of 38% of the groups, and the
+balance lifted the rest to them (target +0.2 ns). The second placement
+shortened the rib nets but lengthened the repeaters' own nets, and was
+worse. With two trunk drivers the trunk nets carry 0.191 and 0.214 pF
+and no section over 0.228 pF (route-9's sections up to 0.303 pF), and
+the target came back to within 0.05 ns of route-9's. The worst pair at
+this stage is always an early group (the clock tree stage delays free
+registers and enable sources half a gate delay less) against a late
+gated group; the ECO stage's balance sets every group to one target.
+
+The taken tree then ran the global route stage (``THREADS=6``): no
+overflow, 5,211,997 um of wire (route-9 5,188,185 um), setup 0.000 ns
+and hold +0.053 ns after repair (route-9 0.000 and +0.050 ns). On
+placement parasitics the skew script read clk insertion 3.591 ns and
+skew 0.989 ns (route-9's global route database 3.526 and 0.918 ns), and
+the largest rib net estimate was clk_rib_7_0_far at 0.278 pF (0.430 ns),
+whose four taps spread widely. Under the die centre the largest are
+clk_rib_5_7_far (0.226 pF) and clk_rib_6_8_far (0.208 pF): at rib 5's
+routed ratio of up to 1.75 either can still reach the ECO stage's slew
+rule once routed.
