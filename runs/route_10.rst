@@ -112,3 +112,17 @@ whose four taps spread widely. Under the die centre the largest are
 clk_rib_5_7_far (0.226 pF) and clk_rib_6_8_far (0.208 pF): at rib 5's
 routed ratio of up to 1.75 either can still reach the ECO stage's slew
 rule once routed.
+
+Trunk wire on met2: the global route guides
+-------------------------------------------
+
+The trunk rule's misses start in global routing. On route-9's global
+route database the guides of clk_rib_5_7 held 740 um on met2 (997 um on
+met3, 813 um on met4), and clk_spine_west_4 469 um on met1 and met2,
+although the stage limits clock nets to met3 and met4 and the trunk
+nets carry the order rule while it routes. The detailed router follows
+those guides: after the route stage the net had 496 um of met2 wire
+(75.06% on the rule), and after the ECO stage, whose first round cut
+the net at its clock repeater, 244 um of met1 and 566 um of met2
+(39.29%). Both nets lie under the die centre, where met3 and met4 are
+fullest. No change for this is in route-10.
