@@ -86,7 +86,10 @@ global_route -start_incremental
 # over 0.9 ns of slew (sign-off's limit is 1.0 ns), or more than 0.25 ns of
 # wire delay to a load on a path that misses setup. The repeater stands
 # halfway between the driver and the loads' centre and drives every load.
-# Clock nets and nets driven by a port are left alone. A net whose driver is
+# Clock nets and nets driven by a port are left alone. A clock net is known
+# by its type alone: the resizer's wire buffers on data nets are clkbuf
+# cells too, and a test on the driver's master left route-10's net21110, a
+# clkbuf_8 into a buf_8, at 1.105 ns of slew through all three rounds. A net whose driver is
 # over its capacitance limit, such as an SRAM output into a long wire, gets
 # its repeater beside the driver instead.
 # A buf_8 reaches 0.9 ns of output slew at about 0.36 pF at the slow corner
@@ -104,11 +107,6 @@ proc note_slow_net {net} {
     set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0} {
         return
-    }
-    foreach iterm [$db_net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {clkbuf|clkinv|dlclkp} [[[$iterm getInst] getMaster] getName]]} {
-            return
-        }
     }
     dict set slow_nets [$db_net getName] $net
 }
