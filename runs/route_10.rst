@@ -126,3 +126,112 @@ those guides: after the route stage the net had 496 um of met2 wire
 the net at its clock repeater, 244 um of met1 and 566 um of met2
 (39.29%). Both nets lie under the die centre, where met3 and met4 are
 fullest. No change for this is in route-10.
+
+Route-10
+--------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
+2aad21f with an empty build folder: the third tree design, the stage
+set-up in flow/setup.tcl, and every change after route-9's b46123e (the
+corners session per scene, the cell shift at the router's box edges, the
+pads' trunk rule, the clock tree helpers in one file). Nothing else ran
+on the machine but CI and short scripts. Stage times: placement 730 s,
+clock tree 106 s, global route 657 s, detailed route 4,193 s, ECO rounds
+2,032, 1,983 and 768 s.
+
+* Clock tree: 32 rib repeaters, clk target 3.272 ns, 1,125 and 450 pads
+  in the two passes, as in the trial.
+* Global route: as the trial (5,211,997 um, no overflow).
+* Detailed route: 0 violations. The route stage's own timing read setup
+  -0.024 ns and hold -0.034 ns (route-9 -0.112 and -0.129 ns), and the
+  ECO stage's extraction of the filled database setup -0.064 ns and hold
+  +0.059 ns (route-9 -0.119 and +0.038 ns). The trunk check on the
+  filled database read 85.96% (route-9 88.67%): ribs 89.70%, taps
+  83.13%.
+* ECO first round: 32 repeaters, no gate split, and five clock repeaters
+  after all, on clk_rib_7_4_far, clk_rib_6_8_far, clk_rib_5_3_far,
+  clk_rib_5_2_far and clk_rib_5_5. On the extraction these nets carried
+  0.28 to 0.36 pF (0.501 to 0.574 ns at their taps), against 0.16 to
+  0.23 pF on placement parasitics: the routed-to-estimate ratio was 1.5
+  to 2.0 under the die centre, above route-9's. Two of them have 370 to
+  390 um on met2, the other three are on the rule, so the load is wire
+  capacitance first.
+* Second round::
+
+      balance clk: 3001 groups, pad 0.290 ns, target 3.478 ns, group arrivals 2.649 to 4.015 ns before and 3.333 to 3.867 ns predicted, 1451 pads added and 60 taken out
+      balance ring_clk: 165 groups, pad 0.272 ns, target 2.564 ns, group arrivals 2.323 to 2.799 ns before and 2.442 to 2.711 ns predicted, 14 pads added and 23 taken out
+
+* Last round: 15 cells new, resized or moved, setup met and hold +0.099
+  ns on its own extraction. No round met a DRT-1231, the first run
+  through the global route stage's cell shift at the router's box edges
+  (131 of 136 cells moved).
+
+Own checks of route-10, as ``make signoff`` ran them (the skew check on
+sign-off's slow-corner parasitics, the trunk check on the ECO stage's
+database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - route-9
+     - route-10
+   * - clk skew, sink pairs
+     - 0.6 ns
+     - 0.852 ns
+     - 0.853 ns
+   * - clk insertion
+     - 3.5 ns
+     - 3.806 ns
+     - 3.863 ns
+   * - ring_clk skew, sink pairs
+     - 0.6 ns
+     - 0.463 ns
+     - 0.483 ns
+   * - ring_clk insertion
+     - 3.5 ns
+     - 2.693 ns
+     - 2.709 ns
+   * - trunk share
+     - 100%
+     - 80.00%
+     - 79.01%
+
+* clk: the worst pair launches bounds[27] at 3.856 ns against
+  u_filter_bank.beat_region[3] at 2.819 ns, and the latest sink is
+  set_bounds[41] at 3.863 ns, both behind the first round's clock
+  repeaters. The third design therefore misses as the first two did: the
+  repeaters it adds at the clock tree stage lift the balance target by
+  about 0.25 ns (route-9 3.213 ns, route-10 3.478 ns in the ECO stage's
+  balance), and five rib nets still took a repeater after routing.
+* Trunk share: 79.01% of 141,173 um, every trunk net now under the rule
+  (route-9 left nine without it); the pads' nets, short by design, and
+  the ECO stage's rerouting of every trunk net in each round keep the
+  share down, as on route-9.
+
+Sign-off of route-10
+--------------------
+
+::
+
+    SIGNOFF FAIL dfb (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    fail slew/func/ss_100C_1v60: 1 pins over; worst wire21110/A 1.105 ns (at most 1)
+    fail slew/shift/ss_100C_1v60: 1 pins over; worst wire21110/A 1.105 ns (at most 1)
+
+Every other check passed: setup +0.118 ns at the slow corner, hold
++0.094 ns at the fast corner in both modes, shift setup +13.003 ns,
+clock-pin slew 127.9 ps at typical, 79,620 placed cells, 0.687 mm2 of
+standard cells at 48.4%, 4.175 m of wire and 570,005 vias, no router or
+DRC-deck error, LVS clean, IR drop 0.52%, 159.8 mW on the workload. The
+scan shift simulation passed.
+
+wire21110/A sat at 1.11 ns in the ECO stage's report before its first
+round and after each of the three. Its net, net21110, runs from
+wire21111, a clkbuf_8 that the resizer placed as a wire buffer on a data
+net, to wire21110, a buf_8. The ECO stage's rule for slow wires skipped
+every net driven by a clkbuf, clkinv or clock gate as a clock net, and
+repair_design left the pin over its limit. Route-9's sign-off found no pin over it, so
+the rule's hole had not shown. 944a54b tells clock nets by their type
+alone: every net of the clock tree is of type CLOCK, and 1,146 data
+nets of route-10's database are driven by clkbuf or clkinv cells.
