@@ -235,3 +235,29 @@ repair_design left the pin over its limit. Route-9's sign-off found no pin over 
 the rule's hole had not shown. 944a54b tells clock nets by their type
 alone: every net of the clock tree is of type CLOCK, and 1,146 data
 nets of route-10's database are driven by clkbuf or clkinv cells.
+
+Route-10b: the last ECO round again, from 944a54b
+-------------------------------------------------
+
+A clean run of 944a54b from the start would take about 3.7 hours, so
+route-10's build folder was copied up to the ECO stage's second round,
+and its last round, fill and GDS ran again by hand with 944a54b's
+flow/eco.tcl and the commands of flow/backend.mk (``THREADS=8``), then
+sign-off (``signoff run signoff/dfb.toml --record``), the three own
+checks and the hand-off views with their read-back, each with the
+Makefile's command. Route-10b is therefore not one clean run of one
+commit: its first two ECO rounds and every stage before them come from
+2aad21f.
+
+* Last round: 2 repeaters on 2 slow nets (net21110 among them), 17
+  cells new, resized or moved, 3,664 nets routed again, no DRT-1231,
+  setup met and hold +0.099 ns on its own extraction, no pin over the
+  slew limit.
+* Views (flow/views.tcl, one session a corner): Liberty and SPEF at the
+  three corners, the LEF abstract, both SDCs, the GDS and both netlists,
+  in 4 minutes. Their read-back passed: the LEF is 3283.02 x 2061.76 um
+  with the layout's 214 pins, both netlists match the layout's 79,631
+  instances (243,389 and 561,895 connections), every SPEF annotates
+  every driven net (189 drivers have no other pin on their net), and
+  filt_valid's arc in each model is within 0.2 ps of the block timed the
+  same way (slow corner 3.7408 ns rise in the model against 3.7410 ns).

@@ -3,17 +3,17 @@ dfb,bench_cell_interval_cycles,32
 dfb,bench_lanes,2
 dfb,bench_latency_cycles,26
 dfb,bench_solve_cycles,3621
-dfb,cell_area_um2,678092
+dfb,cell_area_um2,686960
 dfb,core_area_um2,6.65607e+06
 dfb,die_area_um2,6.7688e+06
 dfb,excepted_endpoints,526
 dfb,exceptions,10
-dfb,hold_slack_ns,0.114875
+dfb,hold_slack_ns,0.094531
 dfb,lane_rate_margin_cycles,0
 dfb,max_delays_ns,13.333
 dfb,period_ns,13.333
-dfb,power_mw,154.446
-dfb,setup_slack_ns,0.051237
+dfb,power_mw,159.795
+dfb,setup_slack_ns,0.113534
 dfb,synth_cells,56818
-dfb,timed_endpoints,40434
-dfb,wire_length_um,4.16319e+06
+dfb,timed_endpoints,40430
+dfb,wire_length_um,4.17439e+06
