@@ -261,3 +261,73 @@ commit: its first two ECO rounds and every stage before them come from
   every driven net (189 drivers have no other pin on their net), and
   filt_valid's arc in each model is within 0.2 ps of the block timed the
   same way (slow corner 3.7408 ns rise in the model against 3.7410 ns).
+
+Sign-off of route-10b::
+
+    SIGNOFF PASS dfb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup +0.114 ns at the slow corner (func), hold +0.095 ns at the fast
+corner in both modes, shift setup +13.004 ns, no pin over its slew or
+capacitance limit, clock-pin slew 127.9 ps at typical, 79,622 placed
+cells, 0.687 mm2 of standard cells at 48.4%, 4.174 m of wire and
+570,173 vias, no router or DRC-deck error, LVS clean, IR drop 0.52%,
+159.8 mW on the workload (108.2 mW in the SRAMs, 37.2 mW in the clock
+network). The scan shift simulation passed (8 chains of 988 and 989
+cells). The own checks (runs/route_10b/clock_skew.txt and
+trunk_rule.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - route-9
+     - route-10
+     - route-10b
+   * - clk skew, sink pairs
+     - 0.6 ns
+     - 0.852 ns
+     - 0.853 ns
+     - 0.842 ns
+   * - clk insertion
+     - 3.5 ns
+     - 3.806 ns
+     - 3.863 ns
+     - 3.848 ns
+   * - ring_clk skew, sink pairs
+     - 0.6 ns
+     - 0.463 ns
+     - 0.483 ns
+     - 0.481 ns
+   * - ring_clk insertion
+     - 3.5 ns
+     - 2.693 ns
+     - 2.709 ns
+     - 2.709 ns
+   * - trunk share
+     - 100%
+     - 80.00%
+     - 79.01%
+     - 79.06%
+
+The ECO stage's last round read hold +0.099 ns on its own extraction
+where sign-off read +0.095 ns at the same corner, the first full run
+with each corner in a mode of its own.
+
+What is open
+------------
+
+* clk skew and insertion, after three tree designs run to a routed
+  verdict (route-8, route-9, route-10). What limits them: a clkbuf_16
+  stage costs 0.45 to 0.6 ns at the slow corner with the grade, the
+  tree needs five stages from the trunk to the registers plus pads,
+  and the 1.134 late and 0.95 early derates turn each nanosecond of
+  unshared clock path into 0.18 ns of skew. The ECO stage's clock
+  repeaters on rib nets that routed to 1.5 to 2 times their estimate
+  set a late tail in every design. The best figures are route-9's skew
+  (0.852 ns, 0.842 ns on route-10b) and insertion (3.806 ns).
+* Trunk share, 79.06%: the global router lays part of some trunk nets
+  on met1 and met2 under the die centre, the pads' short nets are 36%
+  on the rule, and each ECO round routes every trunk net again.
+* No single clean ``make signoff`` of 944a54b or later has run. Release
+  1.0 waits for one.
