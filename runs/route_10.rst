@@ -327,7 +327,9 @@ What is open
   set a late tail in every design. The best figures are route-9's skew
   (0.852 ns, 0.842 ns on route-10b) and insertion (3.806 ns).
 * Trunk share, 79.06%: the global router lays part of some trunk nets
-  on met1 and met2 under the die centre, the pads' short nets are 36%
-  on the rule, and each ECO round routes every trunk net again.
+  on met1 and met2 under the die centre, the pads' short nets are 20%
+  on the rule, and each ECO round routes every trunk net again (ribs
+  89.70% and taps 83.13% after the route stage, 85.16% and 76.25% on
+  route-10b's final database).
 * No single clean ``make signoff`` of 944a54b or later has run. Release
   1.0 waits for one.
