@@ -167,6 +167,28 @@ gates and repair buffers, without macros.
      - 78,327 (sign-off, placed cells)
      - 0.678
 
+   * - route-10
+     - 2aad21f from a clean clone
+     - third clock tree design (rib repeaters, two trunk drivers); whole sign-off run: SIGNOFF FAIL on one data pin's slew (wire21110/A, 1.105 ns)
+     - +0.118 (sign-off, after the ECO stage; -0.064 before it, kit's extraction)
+     - 0.000
+     - +0.094 (sign-off, both modes, fast corner)
+     - 0
+     - 0 (router and DRC deck)
+     - 79,620 (sign-off, placed cells)
+     - 0.687
+
+   * - route-10b
+     - route-10's build, last ECO round from 944a54b
+     - the ECO stage's slow-wire rule mended; whole sign-off run: SIGNOFF PASS
+     - +0.114 (sign-off)
+     - 0.000
+     - +0.095 (sign-off, both modes, fast corner)
+     - 0
+     - 0 (router and DRC deck)
+     - 79,622 (sign-off, placed cells)
+     - 0.687
+
 Records:
 
 * synth_sizing.rst: the lane count from the two syntheses.
@@ -198,3 +220,6 @@ Records:
 * route_8_pin_access.rst: why the router found no access point on
   ring_out_data[8]'s reset pin in every ECO round, and the cell shift at
   the router's box edges.
+* route_10.rst: the third clock tree design, its trials at the clock
+  tree and global route stages, route-10 from a clean clone, and
+  route-10b, its last ECO round again with the slow-wire rule mended.
