@@ -7,59 +7,87 @@ covariance from every fourth cell, and solves new MVDR weights in FP32
 between CPIs. It is one flat sky130hd block with nine SRAM macros,
 closed at 75 MHz at an end-of-life timing grade.
 
-![layout after the ECO stage](runs/route_9/dfb_eco.png)
+![layout after the ECO stage](runs/route_10b/dfb_eco.png)
 
-The block is **not signed off**. The statement of work (sections 5 and
-7) accepts it only when one `make signoff` from a clean checkout of one
-commit gives `SIGNOFF PASS` and the project's own checks pass. Route-9,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of
-b46123e with an empty build folder, gave `SIGNOFF PASS dfb: 28 passed`,
-the first single clean run to do so. Its own checks still miss:
+The block is **not signed off**, and release 1.0 has not been made. The
+statement of work (sections 5 and 7) accepts the block only when one
+`make signoff` from a clean checkout of one commit gives `SIGNOFF PASS`
+and the project's own checks pass.
 
-- clk skew 0.852 ns and clk insertion delay 3.806 ns against 0.6 ns and
-  3.5 ns (ring_clk meets both, 0.463 ns and 2.693 ns);
-- the share of clock trunk wire under the double-width rule, 80.0%
-  against 100%.
+- Route-10, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
+  clone of 2aad21f (the third clock tree design), failed sign-off on one
+  data pin: wire21110/A at 1.105 ns of slew against 1.0 ns, which the
+  ECO stage's slow-wire rule had skipped because a clkbuf wire buffer
+  drives its net. 944a54b mends the rule.
+- Route-10b is route-10's build with the ECO stage's last round, fill
+  and GDS run again by hand from 944a54b, then sign-off and the own
+  checks. It gave `SIGNOFF PASS dfb: 28 passed`. It is not one clean
+  run of one commit.
+- The own checks miss, on route-10b: clk skew 0.842 ns and clk
+  insertion delay 3.848 ns against 0.6 ns and 3.5 ns (ring_clk meets
+  both, 0.481 ns and 2.709 ns), and the share of clock trunk wire
+  under the double-width rule, 79.06% against 100%. Three clock tree
+  designs have now run to a routed verdict (route-8, route-9, route-10),
+  and each missed skew and insertion (route-9 and route-10 by about the
+  same). These misses
+  stay in signoff/pending with what limits them (below, under Open).
 
-`make signoff` therefore exits non-zero. The commits after b46123e
-(listed under Open) have not run in a full flow.
+`make signoff` therefore exits non-zero. No single clean run of 944a54b
+or later has been made.
 
 ## Targets
 
-Figures from route-9: the flow of b46123e from synthesis to the ECO
-stage and the whole sign-off run of `make signoff` in a clean clone
-(runs/route_9.rst). Route-8 is given where it shows the change. Bench
-figures are from the workload run of the same sign-off run.
+Figures from route-10b (runs/route_10.rst): route-10's flow of 2aad21f
+from synthesis through the ECO stage's second round in a clean clone,
+the last ECO round, fill and GDS from 944a54b, and the whole sign-off
+run. Route-9 is given where it shows the change. Bench figures are from
+the workload run of the same sign-off run.
 
 | target (statement of work, section 5) | limit | measured | run |
 |---|---|---|---|
-| setup slack, func, slow corner | >= 0 ns | +0.051 ns (route-8 +0.071 ns) | route-9 |
-| hold slack, func and shift, every corner | >= 0 ns | +0.115 ns at the fast corner, the worst of both modes and all corners; reset removal met | route-9 |
-| setup slack, shift | >= 0 ns | +13.042 ns | route-9 |
-| clock skew | <= 0.6 ns | clk 0.852 ns (missed; route-8 1.416 ns), ring_clk 0.463 ns (route-8 0.642 ns) | route-9 |
-| insertion delay | <= 3.5 ns | clk 3.806 ns (missed; route-8 3.906 ns), ring_clk 2.693 ns | route-9 |
-| transition, data | 1.0 ns | no pin over | route-9 |
-| capacitance | Liberty | no pin over | route-9 |
-| transition, clock | 0.5 ns; sign-off 150 ps at typical | 124.2 ps at typical at most, no pin over | route-9 |
-| clock trunks under the double-width rule | 100% | 80.0% of the trunk length (missed; route-8 83.4% by the same check) | route-9 |
-| antenna | no violation | none | route-9 |
-| cycles per range cell | <= 32 | 32 | route-9 bench |
-| latency, last beat to last output | <= 48 cycles | 26 | route-9 bench |
-| solve cycles per region | <= 6,144 | 3,621 | route-9 bench |
-| utilization | 46% | 48.3% routed | route-9 |
-| die area | the frozen outline, 6.7688 mm2 | 3283.02 x 2061.76 um, met | route-9 |
-| static IR drop per rail | <= 3% | 0.50% | route-9 |
-| DRC and LVS | clean | no DRC error, LVS clean | route-9 |
+| setup slack, func, slow corner | >= 0 ns | +0.114 ns (route-9 +0.051 ns) | route-10b |
+| hold slack, func and shift, every corner | >= 0 ns | +0.095 ns at the fast corner, the worst of both modes and all corners; reset removal met | route-10b |
+| setup slack, shift | >= 0 ns | +13.004 ns | route-10b |
+| clock skew | <= 0.6 ns | clk 0.842 ns (missed; route-9 0.852 ns), ring_clk 0.481 ns | route-10b |
+| insertion delay | <= 3.5 ns | clk 3.848 ns (missed; route-9 3.806 ns), ring_clk 2.709 ns | route-10b |
+| transition, data | 1.0 ns | no pin over (route-10: wire21110/A at 1.105 ns) | route-10b |
+| capacitance | Liberty | no pin over | route-10b |
+| transition, clock | 0.5 ns; sign-off 150 ps at typical | 127.9 ps at typical at most, no pin over | route-10b |
+| clock trunks under the double-width rule | 100% | 79.06% of the trunk length (missed; route-9 80.00%) | route-10b |
+| antenna | no violation | none | route-10b |
+| cycles per range cell | <= 32 | 32 | route-10b bench |
+| latency, last beat to last output | <= 48 cycles | 26 | route-10b bench |
+| solve cycles per region | <= 6,144 | 3,621 | route-10b bench |
+| utilization | 46% | 48.4% routed | route-10b |
+| die area | the frozen outline, 6.7688 mm2 | 3283.02 x 2061.76 um, met | route-10b |
+| static IR drop per rail | <= 3% | 0.52% | route-10b |
+| DRC and LVS | clean | no DRC error, LVS clean | route-10b |
 
 Skew is that of scripts/clock_skew.tcl over pairs of register, latch
 and macro clock pins joined by a data path, on sign-off's slow-corner
-parasitics; the worst gate-enable pair is reported beside it (clk 1.106
-ns at 7.596 ns of gating slack). The trunk share is that of
+parasitics; the worst gate-enable pair is reported beside it (clk 1.064
+ns at 4.683 ns of gating slack). The trunk share is that of
 scripts/trunk_rule.tcl (doc/trunk_rule.rst).
 
-Lane count 2. Synthesized cells 56,818 at two lanes; 78,327 placed
-cells with taps, 0.678 mm2 of standard cells, 4.16 m of wire and 565,135
-vias. Power on the workload 154 mW, 108 mW of it in the SRAMs.
+## Size
+
+The statement of work estimated about 37,000 placed cells. The RTL at
+two lanes maps to 35,692 cells when Yosys maps it for area (`make
+synth-area`), near that estimate. The synthesis stage maps for delay at
+the graded period (flow/synth.tcl), which gives 56,818 cells, 8,083 of
+them buffers and inverters against the area mapping's 924. The
+area-mapped netlist has not been placed or timed. The placed design
+holds 79,622 cells as sign-off counts them (taps and fill left out):
+64,021 synthesized cells and resizer buffers, 7,845 antenna diodes,
+6,596 clock tree cells (gate clones, taps, pads and drivers), 1,111
+hold cells and 49 tie cells (route-10b). Nothing was padded or cut to
+meet the estimate. Four lanes are synthesized only (71,326 cells, `make
+synth-lanes4`): no four-lane layout and no top-level bench run of four
+lanes exists.
+
+Standard-cell area 0.687 mm2, 4.17 m of wire and 570,173 vias. Power on
+the workload 160 mW, 108 mW of it in the SRAMs and 37 mW in the clock
+network.
 
 ## RTL freeze
 
@@ -70,14 +98,14 @@ the fix changes one enable in rtl/dfb_cfg_xfer.sv. Later RTL changes need
 a reason from a report, a review or a failing test. The outline was fixed
 with the freeze: die 3283.02 x 2061.76 um (6.769 mm2), from a core sized
 for 46% and an aspect ratio of 1.6 on the RTL before the R16 fix. The
-die area is a goal in signoff/dfb.toml. Route-6, the frozen RTL's first
+die area is a goal of the locked limits (signoff/dfb.limits.toml). Route-6, the frozen RTL's first
 routed run, still sized its core from the synthesized area; the frozen
 RTL synthesizes 236 cells more, so it came out 0.46 um wider and missed
 the goal. Since 2197d70 the floorplan keeps the frozen outline (the
-frozen RTL's predicted utilization in it is 46.0%). Route-7 and route-8
-kept it and met the goal at sign-off; route-8 has 0.670 mm2 of standard
-cells at 48.1%. From the
-freeze on, CI runs coverage with the other function checks.
+frozen RTL's predicted utilization in it is 46.0%). Every run since
+route-7 kept it and met the goal at sign-off; route-10b has 0.687 mm2 of
+standard cells at 48.4%. From the freeze on, CI runs coverage with the
+other function checks.
 
 ## What is closed and what is open
 
@@ -115,80 +143,66 @@ Closed:
   (RSZ-3006), and routes again a net whose pin has no access point
   (DRT-1231). Each of these ran on route-7 or route-8.
 - The clock tree stage gives the trunk rule only to nets traced from the
-  clock ports (since 6f13bea; route-7 gave it to 191 data nets too).
-- Route-9, one clean `make signoff` of b46123e, passes every sign-off
-  check (route-8 did too, from a build folder put together from two
-  runs): setup, hold and reset removal in both modes at every corner, data and clock slew, capacitance, the
+  clock ports (since 6f13bea; route-7 gave it to 191 data nets too), and
+  the ECO stage's balance gives it to the nets its pads make trunk nets
+  (route-10: every trunk net under the rule).
+- Route-10b passes every sign-off check: setup, hold and reset removal
+  in both modes at every corner, data and clock slew, capacitance, the
   die-area goal, equivalence, RTL match, structure, crossings,
   placement, grid, routing, antenna, power, IR drop, DRC and LVS; the
-  scan shift simulation passes on the ECO stage's netlist.
-- ring_clk meets the skew and insertion limits on route-9 (0.463 ns and
-  2.693 ns), after the ECO stage's clock balance.
-- Route-7 (runs/route_7.rst) reached a verdict on its own databases with
-  the ECO stage of d7099b0: setup met, hold -0.014 ns on 2 scan-data
-  pins and one SRAM pin at 27.97 fF, which 5da8e3f and 2689040 then
-  fixed.
-- Hand-off views by `make views`: a Liberty model and a SPEF at each
-  corner, the LEF abstract, the SDC of both modes, the GDS and the
-  netlist with and without supply pins. `make views-check` reads each
-  back (scripts/views_check.tcl, scripts/netlist_check.py): on route-8's
-  ECO database the LEF matches the database's size and 214 pins, both
-  netlists match its connections, every driven net of each SPEF is
-  annotated, and filt_valid's arc in each model is within 0.1 ps of the
-  block timed the same way (runs/views_route8.rst). The models carry no
-  grade derates, which a parent applies (doc/integration.rst). Sign-off
-  does not judge the views.
-- CI (`.ci/run`) from a clean clone of f01868e: "6 passed, 0 failed" in about 1,190 s.
+  scan shift simulation passes on the ECO stage's netlist. Route-9, one
+  clean `make signoff` of b46123e, passed them too.
+- ring_clk meets the skew and insertion limits (route-10b: 0.481 ns and
+  2.709 ns).
+- The ECO stage's session gives each corner a mode of its own and reads
+  the parasitics ahead of the constraints: on route-10 its last round
+  read hold +0.099 ns where sign-off read +0.095 ns.
+- The global route stage shifts cells whose met1 pin reaches just past
+  an edge of the router's first-iteration boxes (runs/route_8_pin_access.rst):
+  route-10 met no DRT-1231 in any ECO round, where route-7 and route-8
+  met one in every round and route-9 one in its last.
+- The stage sessions share their set-up lines in flow/setup.tcl; the
+  clock tree, corners, views and scan stages gave the same outputs before
+  and after on route-9's databases at 8 threads.
+- Hand-off views from route-10b by the commands of `make views`: a
+  Liberty model and a SPEF at each corner (each corner in a session of
+  its own), the LEF abstract, the SDC of both modes, the GDS and the
+  netlist with and without supply pins. Read back by the commands of
+  `make views-check`: the LEF matches the die and its 214 pins, both
+  netlists match the layout's 79,631 instances, every driven net of
+  each SPEF is annotated, and filt_valid's arc in each model is within
+  0.2 ps of the block timed the same way (runs/route_10.rst). The models
+  carry no grade derates, which a parent applies (doc/integration.rst).
+  Sign-off does not judge the views.
+- CI (`.ci/run`) from a clean clone of 2aad21f: "6 passed, 0 failed" in
+  978 s.
 
 Open (the own checks' rows of signoff/pending, and what sign-off does not
 judge):
 
-- clk skew 0.852 ns and clk insertion delay 3.806 ns (route-9, against
-  0.6 and 3.5 ns). The ECO stage's balance brought the groups together
-  (route-8: 1.416 and 3.906 ns), but the groups behind its seven clock
-  repeaters on the long ribs stay late: those rib drivers carry 0.3 to
-  0.42 pF to taps up to 1,300 um from the spine and reach 0.69 ns of
-  slew. Moving the drivers out along the rib or the spine above the
-  scratch macro, tried at the clock tree stage, moved the load or the
-  delay elsewhere (runs/route_9.rst).
-- The trunk rule share, 80.0% on route-9 against 100% (88.7% after its
-  route stage). The global route stage's order rule put the long ribs on
-  met3 and met4 (ribs 95.0% after the route stage), but the detailed
-  router's short met1 and met2 paths near pins remain, and the ECO
-  stage's rerouting of every trunk net in each of its three rounds adds
-  more (taps 84.2% before it, 75.1% after). The balance's pads in front
-  of SRAM clock pins left nine clk_macro nets as trunk nets without the
-  rule; f3a8e82 gives them the rule and has not run yet
-  (doc/trunk_rule.rst, runs record "Trunk wire on met1 and met2").
-- The ECO stage routes every trunk net again in each round (a fault of
-  route-5 without it), so each round moves clock arrivals.
-- The ECO stage read hold 0.02 to 0.07 ns below sign-off on route-7 and
-  route-8. Its extraction equals sign-off's on every net of route-8's ECO
-  database at both corners. The difference came from its session, where
-  the fast corner carried the slow corner's derates and the port budgets
-  took a reference register chosen before the parasitics were read.
-  flow/corners.tcl now gives each corner a mode of its own and reads the
-  parasitics first. On route-8's ECO database the stage then reads
-  sign-off's worst setup and hold at both corners (see the plan, section
-  Timing grade, for what stays apart). A trial of route-8's second ECO
-  round with it added 5 hold buffers where route-8's round added 28, and
-  read setup +0.070 ns and hold +0.104 ns, as did one-corner sessions with
-  sign-off's constraints on its database. No full run and no sign-off run
-  has used it yet.
-- The router finds no access point on ring_out_data[8]'s reset pin in
-  every ECO round of route-7 and route-8 (DRT-1231), and the stage
-  routes that net again each time. The pin's met1 bar reaches 55 nm
-  past an edge of the router's first-iteration boxes, and the net's
-  kept wire ends on that edge (runs/route_8_pin_access.rst). The global
-  route stage now shifts such cells by a site or two; no build has run
-  through it yet, so the ECO stage keeps its retry.
-- The hand-off views were built from route-8's ECO database by the
-  recipe's commands; `make views` has not run on route-9.
-- Commits after b46123e that no full run has used: the corners session
-  per scene, the cell shift at the router's box edges (route-9's last ECO
-  round still retried a DRT-1231, on u_cov_est.entry_addr[0]), the
-  clock tree helpers in one file, the pads' trunk rule, and the set-up
-  lines that the stage sessions share in flow/setup.tcl.
+- clk skew 0.842 ns and clk insertion delay 3.848 ns (route-10b, against
+  0.6 and 3.5 ns). Three clock tree designs have run to a routed verdict:
+  pads set on placement parasitics (route-8, 1.416 and 3.906 ns), the
+  same with a balance on the extracted arrivals in the ECO stage
+  (route-9, 0.852 and 3.806 ns), and rib repeaters at the clock tree
+  stage with two trunk drivers (route-10, 0.853 and 3.863 ns). What
+  limits them: a clkbuf_16 stage takes 0.45 to 0.6 ns at the slow corner
+  with the grade, the tree needs five stages and pads from the trunk to
+  the registers, each nanosecond of unshared clock path costs 0.18 ns of
+  skew under the grade's derates, and in every design the ECO stage put
+  clock repeaters on rib nets that routed to 1.5 to 2 times their
+  estimate, whose groups set the late tail (runs/route_9.rst,
+  runs/route_10.rst).
+- The trunk rule share, 79.06% on route-10b against 100%. The global
+  router lays part of some trunk nets under the die centre on met1 and
+  met2 (route-9's clk_rib_5_7 had 740 um of met2 guides), the pads' short
+  nets are 20% on the rule, and the ECO stage routes every trunk net
+  again in each round (ribs 89.7% and taps 83.1% after route-10's route
+  stage, 85.2% and 76.3% at the end). See doc/trunk_rule.rst.
+- No single clean `make signoff` of 944a54b or later has run, so release
+  1.0 has not been made. Route-10, the clean run of 2aad21f, failed
+  sign-off on wire21110/A's slew, which 944a54b mends; route-10b ran
+  only the last ECO round with the mended rule.
 - flow/cts.tcl and scripts/trunk_rule.tcl each trace the clock network
   in their own code, so that the check does not lean on the flow.
 - The clock tree stage's mirroring turns two wire buffers (wire19503 and
