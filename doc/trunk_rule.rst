@@ -39,9 +39,11 @@ Counting
 Measured share
 --------------
 
-Route-8, ECO stage's database (scripts/trunk_rule.tcl of 9718de4):
-83.41% of 140,367 um on 1,591 trunk nets, with 12,507 pin drops
-(18,738 um) left out. The target is missed.
+Route-10b, ECO stage's database (runs/route_10.rst): 79.06% of
+141,251 um on 3,630 trunk nets, every one of them under the rule, with
+19,282 pin drops (28,707 um) left out. The target is missed. Route-8 read
+83.41% and route-9 80.00% by the same check, route-10's database after
+its route stage 85.96%.
 
 .. list-table::
    :header-rows: 1
@@ -55,60 +57,60 @@ Route-8, ECO stage's database (scripts/trunk_rule.tcl of 9718de4):
      - off, met2 (um)
    * - clock ports
      - 2
-     - 93.47%
-     - 35.9
-     - 917.1
-     - 64.4
-     - 2.2
+     - 100.00%
+     - 111.7
+     - 917.6
+     - 0.0
+     - 0.0
    * - trunk
-     - 2
-     - 86.82%
-     - 622.0
-     - 113.4
-     - 86.7
-     - 25.0
+     - 3
+     - 93.01%
+     - 1,220.9
+     - 217.0
+     - 92.5
+     - 15.6
    * - spine
      - 11
-     - 88.28%
-     - 6,758.5
-     - 10.9
-     - 210.9
-     - 688.2
+     - 85.82%
+     - 4,950.4
+     - 29.2
+     - 125.3
+     - 697.2
+   * - ring tree and other
+     - 35
+     - 81.22%
+     - 3,371.5
+     - 2,475.5
+     - 369.5
+     - 982.1
+   * - pads
+     - 3,137
+     - 20.27%
+     - 342.9
+     - 151.4
+     - 306.2
+     - 1,638.0
    * - ribs
-     - 85
-     - 86.46%
-     - 11,890.2
-     - 35,750.8
-     - 1,951.5
-     - 5,508.8
+     - 117
+     - 85.16%
+     - 12,224.6
+     - 35,773.2
+     - 1,492.5
+     - 6,871.9
+   * - ECO clock repeaters
+     - 5
+     - 47.24%
+     - 947.4
+     - 863.9
+     - 1,018.4
+     - 1,004.2
    * - taps
      - 320
-     - 83.35%
-     - 46,136.5
-     - 5,054.7
-     - 4,619.3
-     - 5,604.6
-   * - pads
-     - 1,140
-     - 37.25%
-     - 296.9
-     - 146.5
-     - 112.1
-     - 634.9
-   * - ECO clock repeaters
-     - 7
-     - 59.35%
-     - 1,307.5
-     - 2,081.7
-     - 877.6
-     - 1,444.0
-   * - ring tree
-     - 24
-     - 80.35%
-     - 3,326.3
-     - 2,631.3
-     - 584.6
-     - 872.1
+     - 76.25%
+     - 42,959.3
+     - 5,111.2
+     - 7,469.5
+     - 7,500.1
 
 No trunk wire lies on met3 or met4 off the rule, so every miss is wire
 on met1 and met2. Two causes are known (runs record "Trunk wire on met1
@@ -124,12 +126,19 @@ and met2"):
 * The detailed router's own short paths on met1 and met2 between a pin
   and the wide wire, mostly 5 to 20 um long, about 80% of the off-rule
   wire of route-8's routed database. No fix is in the flow yet.
+* With the order rule the global router still lays part of some trunk
+  nets under the die centre on met2: route-9's clk_rib_5_7 had 740 um of
+  met2 guides, and the detailed router follows them.
+* The ECO stage routes every trunk net again in each of its three
+  rounds. On route-10 the ribs went from 89.70% after the route stage to
+  85.16% at the end, and the taps from 83.13% to 76.25%. The pads' nets
+  that the ECO stage's balance adds are short, 20.27% on the rule.
 
 Worst nets
 ----------
 
 The script lists every trunk net below 100% with its lengths by layer.
-The ten with the most wire off the rule on route-8:
+The ten with the most wire off the rule on route-10b:
 
 .. list-table::
    :header-rows: 1
@@ -138,43 +147,43 @@ The ten with the most wire off the rule on route-8:
      - share
      - off, met1 (um)
      - off, met2 (um)
+   * - eco_clock_repeater_1_net22945
+     - 6.71%
+     - 420.7
+     - 567.2
+   * - clk_rib_5_2_far_net
+     - 22.96%
+     - 329.9
+     - 537.5
+   * - eco_clock_repeater_4_net22948
+     - 49.10%
+     - 417.3
+     - 277.8
    * - clk_rib_5_7_net
-     - 10.56%
-     - 468.2
-     - 469.4
-   * - eco_clock_repeater_6_net22723
-     - 50.67%
-     - 532.9
-     - 208.0
-   * - clk_rib_4_6_net
-     - 17.05%
-     - 133.5
-     - 543.1
-   * - eco_clock_repeater_5_net22722
-     - 49.02%
-     - 66.6
-     - 572.5
-   * - clk_rib_5_6_net
-     - 51.21%
-     - 111.3
-     - 517.0
-   * - clk_rib_5_5_net
-     - 56.53%
-     - 169.4
-     - 417.2
-   * - clk_rib_6_8_net
-     - 3.16%
-     - 30.2
-     - 526.4
+     - 38.60%
+     - 180.9
+     - 479.8
+   * - clk_rib_6_5_net
+     - 1.52%
+     - 16.8
+     - 580.2
+   * - clk_rib_4_11_far_net
+     - 57.24%
+     - 39.5
+     - 497.1
+   * - clk_rib_5_3_far_net
+     - 58.25%
+     - 145.6
+     - 387.9
+   * - clk_rib_3_8_net
+     - 10.29%
+     - 28.2
+     - 488.1
+   * - clk_rib_4_11_net
+     - 13.73%
+     - 47.8
+     - 393.5
    * - clk_rib_5_4_net
-     - 70.26%
-     - 183.6
-     - 210.8
-   * - clk_rib_4_5_net
-     - 44.96%
-     - 0.0
-     - 370.8
-   * - clknet_4_10__leaf_ring_clk_trunk
-     - 31.85%
-     - 237.0
-     - 100.5
+     - 66.69%
+     - 146.6
+     - 216.0
