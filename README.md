@@ -175,7 +175,8 @@ Closed:
   carry no grade derates, which a parent applies (doc/integration.rst).
   Sign-off does not judge the views.
 - CI (`.ci/run`) from a clean clone of 2aad21f: "6 passed, 0 failed" in
-  978 s.
+  978 s, and from a clean clone of beac86a (the ECO fix of 944a54b and
+  route-10's records; later commits change documents only) in 827 s.
 
 Open (the own checks' rows of signoff/pending, and what sign-off does not
 judge):
