@@ -133,6 +133,27 @@ proc near_pin {pins ends} {
     }
     return 0
 }
+# the distance from the nearer end of a segment to the nearest pin box
+proc pin_distance {pins ends} {
+    set best {}
+    foreach box $pins {
+        lassign $box x_min y_min x_max y_max
+        foreach {x y} $ends {
+            set distance [expr {max($x_min - $x, 0, $x - $x_max) + max($y_min - $y, 0, $y - $y_max)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+            }
+        }
+    }
+    return $best
+}
+# Off-rule wire on met1 and met2 by kind: a pin stub is a segment of at most
+# 20 um with an end within 20 um of a pin of its net (the drops of at most
+# 5 um are left out before), a detour is any other segment of at most 20 um,
+# and a run is a longer segment.
+set kind_limit [expr {20.0 * $units}]
+set kinds {pin_stub detour run}
+set kind_sums [dict create]
 set layers {met1 met2 met3 met4}
 set total 0.0
 set ruled 0.0
@@ -176,6 +197,7 @@ foreach net $trunks {
         set box [$term getBBox]
         lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    set net_kinds {}
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set rule_width 0
@@ -216,6 +238,16 @@ foreach net $trunks {
                     dict set on $layer_name [expr {[dict get $on $layer_name] + $length}]
                 } elseif {$length > 0} {
                     dict set off $layer_name [expr {[dict get $off $layer_name] + $length}]
+                    if {$layer_name in {met1 met2}} {
+                        if {$length > $kind_limit} {
+                            set kind run
+                        } elseif {[llength $pins] > 0 && [pin_distance $pins [concat $previous $x $y]] <= $kind_limit} {
+                            set kind pin_stub
+                        } else {
+                            set kind detour
+                        }
+                        lappend net_kinds $kind $length
+                    }
                 }
                 set previous [list $x $y]
             }
@@ -223,6 +255,9 @@ foreach net $trunks {
     set net_on [tcl::mathop::+ {*}[dict values $on]]
     set net_off [tcl::mathop::+ {*}[dict values $off]]
     set part [tree_part $net]
+    foreach {kind length} $net_kinds {
+        dict set kind_sums $part $kind [expr {([dict exists $kind_sums $part $kind] ? [dict get $kind_sums $part $kind] : 0.0) + $length}]
+    }
     if {![dict exists $parts $part]} {
         dict set parts $part [dict create nets 0 on_met3 0.0 on_met4 0.0 off_met1 0.0 off_met2 0.0 off_met3 0.0 off_met4 0.0 off_other 0.0]
     }
@@ -270,6 +305,25 @@ dict for {part sums} $parts {
     }
     lappend lines $row
 }
+lappend lines ""
+lappend lines "off-rule wire on met1 and met2 by kind (um): pin_stub, a segment of at most 20 um with an end"
+lappend lines "within 20 um of a pin of its net; detour, any other segment of at most 20 um; run, a longer one"
+lappend lines [format "%-20s %9s %9s %9s" part {*}$kinds]
+set kind_total [dict create]
+dict for {part sums} $parts {
+    set row [format "%-20s" $part]
+    foreach kind $kinds {
+        set length [expr {[dict exists $kind_sums $part $kind] ? [dict get $kind_sums $part $kind] : 0.0}]
+        dict set kind_total $kind [expr {([dict exists $kind_total $kind] ? [dict get $kind_total $kind] : 0.0) + $length}]
+        append row [format " %9.1f" [expr {$length / $units}]]
+    }
+    lappend lines $row
+}
+set row [format "%-20s" all]
+foreach kind $kinds {
+    append row [format " %9.1f" [expr {[dict get $kind_total $kind] / $units}]]
+}
+lappend lines $row
 if {[llength $short] > 0} {
     lappend lines ""
     lappend lines "trunk nets below 100%, by off-rule length (um):"
