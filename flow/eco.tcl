@@ -419,13 +419,18 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
 # then left as it is and the step runs again, up to 20 times; each net so
 # left is named in the log.
 # It stops with RSZ-0074 where it cannot rebuild a changed net's tree from
-# the global routes read back from the database: route-11's last round,
-# repairing setup at u_solver.operand_a[8] (-0.004 ns), found the route of
-# net16424 from its driver to 1 of its 11 pins, although the net's guides
-# join every pin. Such a net and every cell on it are then left as they are
-# for the rest of the round, hold repair included, since a change to any of
-# them sends the resizer back to that tree.
+# the global routes that the round's incremental route read back from the
+# database: route-11's last round, repairing setup at
+# u_solver.operand_a[8] (-0.004 ns), found the route of net16424 from its
+# driver to 1 of its 11 pins. Holding the net and its cells did not help,
+# since the resizer had already marked the net's parasitics stale and
+# rebuilt them first on each retry. So the net's driver is joined to it
+# again, which marks the net changed, and the incremental route is closed,
+# which routes every changed net again, and opened again, and the repair
+# runs again. A second stop on the same net
+# ends the stage.
 proc repair_leaving_held_nets {args} {
+    set rerouted {}
     for {set attempt 0} {$attempt < 20} {incr attempt} {
         if {![catch {tee -variable output $args} message]} {
             return
@@ -435,19 +440,27 @@ proc repair_leaving_held_nets {args} {
             puts "ECO: net $name left as it is: its loads include a held pin"
             set_dont_touch [get_nets $name]
             lappend ::held_nets $name
-        } elseif {[regexp {RSZ-0074} $message] && [regexp {RSZ-0074\][^\n]* and net '([^']+)'} $output -> name]} {
-            puts "ECO: net $name and its cells left as they are: no tree from its global route"
-            set_dont_touch [get_nets $name]
-            set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets $name]]]
-            lappend ::treeless_nets $name
+        } elseif {[regexp {RSZ-0074} $message] && [regexp {RSZ-0074\][^\n]* and net '([^']+)'} $output -> name]
+                  && $name ni $rerouted} {
+            puts "ECO: no tree from the global route of net $name; the changed nets are routed globally again"
+            # The driver is joined to the net again, so that the router takes
+            # the net for changed
+            set db_net [$::block findNet $name]
+            set driver [$db_net getFirstOutput]
+            if {$driver ne "NULL"} {
+                $driver disconnect
+                $driver connect $db_net
+            }
+            global_route -end_incremental -allow_congestion
+            global_route -start_incremental
+            lappend rerouted $name
         } else {
             error $message $trace
         }
     }
-    error "ECO: [lindex $args 0] stopped 20 times on held loads or nets without a tree"
+    error "ECO: [lindex $args 0] stopped 20 times"
 }
 set held_nets {}
-set treeless_nets {}
 repair_leaving_held_nets repair_design -slew_margin 10 -cap_margin 10
 repair_leaving_held_nets repair_timing -setup -setup_margin 0.05
 # Hold buffers go in front of register pins, which dont_touch forbids
@@ -455,10 +468,6 @@ unset_dont_touch [all_registers]
 unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
 foreach name $held_nets {
     unset_dont_touch [get_nets $name]
-}
-# The cells of a net without a tree stay held, registers among them
-foreach name $treeless_nets {
-    set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets $name]]]
 }
 # A margin of 0.1 ns: after route-7's second round repaired to 0.05 ns, its
 # routing left two scan-data pins 0.014 ns short at the fast corner by
