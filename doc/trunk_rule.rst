@@ -112,6 +112,66 @@ its route stage 85.96%.
      - 7,469.5
      - 7,500.1
 
+Off-rule wire by kind
+---------------------
+
+The script sorts the off-rule wire on met1 and met2 into three kinds: a
+pin stub is a segment of at most 20 um with an end within 20 um of a pin
+of its net (after the drops of at most 5 um are left out), a detour is
+any other segment of at most 20 um, and a run is a longer segment. On
+route-10b's ECO database (scripts/trunk_rule.tcl of 41cfa2e), of
+29,583 um off the rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the tree
+     - pin stubs (um)
+     - detours (um)
+     - runs (um)
+   * - taps
+     - 13,264.4
+     - 551.3
+     - 1,153.8
+   * - ribs
+     - 1,463.4
+     - 2,251.6
+     - 4,649.5
+   * - pads
+     - 1,944.2
+     - 0.0
+     - 0.0
+   * - ECO clock repeaters
+     - 310.4
+     - 582.0
+     - 1,130.2
+   * - ring tree and other
+     - 881.0
+     - 144.7
+     - 325.9
+   * - spine and trunk
+     - 761.7
+     - 84.3
+     - 84.5
+   * - all
+     - 18,625.2 (63%)
+     - 3,614.0 (12%)
+     - 7,343.9 (25%)
+
+Route-11b's database gave 18,152.3, 3,800.5 and 8,314.7 um (78.49% on
+the rule). The taps' pin stubs, 45% of the whole, are the detailed
+router's drops on met2 from the wide met3 wire to each pad's input in
+the rows above and below it, inside the pin's global-route cell where
+the guides allow the lower layers; about 4 um a pin beyond the 5-um
+drop over 3,137 pad inputs. The runs are mostly ribs leaving their
+drivers, which the clock tree stage stacks at the spine: up to 17 ribs
+share one column of global-route cells with about 7.5 met4 tracks, the
+order rule books one track a net where the double rule needs two, and
+the router puts the rest on met2 without a message (runs/route_11.rst).
+Fixes that follow, none tried yet: rib drivers spread across the
+columns, and pads on the rows of their tap's wire or reached from met3
+by stacked vias.
+
 No trunk wire lies on met3 or met4 off the rule, so every miss is wire
 on met1 and met2. Two causes are known (runs record "Trunk wire on met1
 and met2"):

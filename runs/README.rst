@@ -189,6 +189,27 @@ gates and repair buffers, without macros.
      - 79,622 (sign-off, placed cells)
      - 0.687
 
+   * - route-11
+     - f992efe from a clean clone
+     - the release run of route-10b's flow; stopped in the ECO stage's last round on RSZ-0074 (net16424), no sign-off
+     - -0.004 (the ECO stage's extraction, before its last round)
+     - -0.004
+     - +0.081 (the same)
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - route-11b
+     - route-11's build, last ECO round from 36e4fc1
+     - the RSZ-0074 retry; whole sign-off run: SIGNOFF FAIL on one setup endpoint (u_solver.operand_a[8], the path the retry left)
+     - -0.011 (sign-off)
+     - -0.011
+     - +0.094 (sign-off, both modes, fast corner)
+     - 0
+     - 0 (router and DRC deck)
+     - 79,537 (sign-off, placed cells)
+     - 0.686
+
 Records:
 
 * synth_sizing.rst: the lane count from the two syntheses.
@@ -223,3 +244,8 @@ Records:
 * route_10.rst: the third clock tree design, its trials at the clock
   tree and global route stages, route-10 from a clean clone, and
   route-10b, its last ECO round again with the slow-wire rule mended.
+* route_11.rst: route-11, the clean run of f992efe that stopped on
+  RSZ-0074 in the ECO stage's last round, route-11b with the retry of
+  36e4fc1 and its setup miss, where the trunk wire off the rule lies
+  and the trials at global route, and the flow's SPEF read-back of nets
+  named like instances.

@@ -12,28 +12,36 @@ closed at 75 MHz at an end-of-life timing grade.
 The block is **not signed off**, and release 1.0 has not been made. The
 statement of work (sections 5 and 7) accepts the block only when one
 `make signoff` from a clean checkout of one commit gives `SIGNOFF PASS`
-and the project's own checks pass.
+and the project's own checks pass. No clean run has passed since
+route-9 (b46123e).
 
-- Route-10, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
-  clone of 2aad21f (the third clock tree design), failed sign-off on one
-  data pin: wire21110/A at 1.105 ns of slew against 1.0 ns, which the
-  ECO stage's slow-wire rule had skipped because a clkbuf wire buffer
-  drives its net. 944a54b mends the rule.
-- Route-10b is route-10's build with the ECO stage's last round, fill
-  and GDS run again by hand from 944a54b, then sign-off and the own
-  checks. It gave `SIGNOFF PASS dfb: 28 passed`. It is not one clean
-  run of one commit.
-- The own checks miss, on route-10b: clk skew 0.842 ns and clk
-  insertion delay 3.848 ns against 0.6 ns and 3.5 ns (ring_clk meets
-  both, 0.481 ns and 2.709 ns), and the share of clock trunk wire
-  under the double-width rule, 79.06% against 100%. Three clock tree
-  designs have now run to a routed verdict (route-8, route-9, route-10),
-  and each missed skew and insertion (route-9 and route-10 by about the
-  same). These misses
-  stay in signoff/pending with what limits them (below, under Open).
+- Route-11, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
+  clone of f992efe, was to be the release run. It stopped in the ECO
+  stage's last round: the resizer could not rebuild net16424's tree from
+  the global routes read back from the database (RSZ-0074), and make
+  stopped before sign-off (runs/route_11.rst).
+- Route-11b is route-11's build with that round, fill and GDS run again
+  by hand from 36e4fc1, which routes such a net globally again and
+  repeats the repair, then sign-off and the own checks. It gave
+  `SIGNOFF FAIL` on one setup endpoint, -0.011 ns at
+  u_solver.operand_a[8], the very path the round had stopped on: after
+  the retry the resizer read the rerouted nets on global-route estimates
+  and left the path. 36e4fc1 is therefore not the fix, and the next
+  clean run waits for one.
+- Route-10b (route-10's build with its last ECO round from 944a54b)
+  remains the best routed database, with `SIGNOFF PASS dfb: 28 passed`;
+  it too is not one clean run of one commit. The figures below are its
+  own.
+- The own checks miss on every routed database: clk skew and clk
+  insertion delay (route-10b 0.842 ns and 3.848 ns, route-11b 0.899 ns
+  and 3.869 ns, against 0.6 ns and 3.5 ns; ring_clk meets both), and the
+  share of clock trunk wire under the double-width rule (route-10b
+  79.06%, route-11b 78.49%, against 100%). Three clock tree designs have
+  run to a routed verdict (route-8, route-9, route-10), and each missed
+  skew and insertion by about the same. These misses stay in
+  signoff/pending with what limits them (below, under Open).
 
-`make signoff` therefore exits non-zero. No single clean run of 944a54b
-or later has been made.
+`make signoff` therefore exits non-zero.
 
 ## Targets
 
@@ -62,6 +70,12 @@ the workload run of the same sign-off run.
 | die area | the frozen outline, 6.7688 mm2 | 3283.02 x 2061.76 um, met | route-10b |
 | static IR drop per rail | <= 3% | 0.52% | route-10b |
 | DRC and LVS | clean | no DRC error, LVS clean | route-10b |
+
+Route-11b (runs/route_11.rst) differs from this table in setup
+(-0.011 ns, failed), shift setup (+12.888 ns), hold (+0.094 ns), clk skew
+0.899 ns and insertion 3.869 ns, ring_clk 0.479 and 2.712 ns, the trunk
+share (78.49%), 79,537 placed cells, 4.173 m of wire, IR drop 0.51% and
+159.3 mW; the rest is as route-10b.
 
 Skew is that of scripts/clock_skew.tcl over pairs of register, latch
 and macro clock pins joined by a data path, on sign-off's slow-corner
@@ -174,9 +188,15 @@ Closed:
   0.2 ps of the block timed the same way (runs/route_10.rst). The models
   carry no grade derates, which a parent applies (doc/integration.rst).
   Sign-off does not judge the views.
-- CI (`.ci/run`) from a clean clone of 2aad21f: "6 passed, 0 failed" in
-  978 s, and from a clean clone of beac86a (the ECO fix of 944a54b and
-  route-10's records; later commits change documents only) in 827 s.
+- CI (`.ci/run`) from a clean clone of 36e4fc1: "6 passed, 0 failed" in
+  1,141 s, at THREADS=4 beside route-11b's ECO round (earlier: 2aad21f
+  in 978 s, beac86a in 827 s). Later commits change documents only.
+- Route-11b's views were built and read back by the same commands, and
+  every check passed; as its database fails sign-off, the views that
+  the integration notes describe stay route-10b's.
+- The trunk-rule report sorts the off-rule wire on met1 and met2 into
+  pin stubs, detours and runs (41cfa2e): on route-10b 63% of it is pin
+  stubs of 5 to 20 um and 25% runs over 20 um (doc/trunk_rule.rst).
 
 Open (the own checks' rows of signoff/pending, and what sign-off does not
 judge):
@@ -194,16 +214,28 @@ judge):
   clock repeaters on rib nets that routed to 1.5 to 2 times their
   estimate, whose groups set the late tail (runs/route_9.rst,
   runs/route_10.rst).
-- The trunk rule share, 79.06% on route-10b against 100%. The global
-  router lays part of some trunk nets under the die centre on met1 and
-  met2 (route-9's clk_rib_5_7 had 740 um of met2 guides), the pads' short
-  nets are 20% on the rule, and the ECO stage routes every trunk net
-  again in each round (ribs 89.7% and taps 83.1% after route-10's route
-  stage, 85.2% and 76.3% at the end). See doc/trunk_rule.rst.
-- No single clean `make signoff` of 944a54b or later has run, so release
-  1.0 has not been made. Route-10, the clean run of 2aad21f, failed
-  sign-off on wire21110/A's slew, which 944a54b mends; route-10b ran
-  only the last ECO round with the mended rule.
+- The trunk rule share, 79.06% on route-10b (78.49% on route-11b)
+  against 100%. Of the wire off the rule on route-10b, 63% is pin stubs:
+  the taps' nets drop on met2 to each pad's input inside the pin's
+  global-route cell, about 4 um a pin beyond the 5-um drop. 25% is runs,
+  mostly ribs leaving the rib drivers, which the clock tree stage stacks
+  at the spine, so that up to 17 ribs share one column of global-route
+  cells with about 7.5 met4 tracks and the router puts the rest on met2
+  without a message. Two global-route trials did not hold up
+  (runs/route_11.rst). See doc/trunk_rule.rst.
+- Release 1.0 and a clean `make signoff`: route-11, the clean run of
+  f992efe, stopped on RSZ-0074 in the ECO stage's last round, and
+  route-11b, that round again from 36e4fc1, failed sign-off by 0.011 ns
+  on the path the round had stopped on. The ECO stage needs a retry that
+  keeps the extraction for the nets it did not change; it has to be
+  tried on route-11's second-round database before the next clean run.
+- The flow's own SPEF read-back leaves out the wire of clock nets that
+  share a name with an instance (STA-1652): 2,297 clock tree nets in the
+  route stage's timing report and 1,437 nets of the second ECO round's
+  pads in the last round's repair are timed with pin loads only.
+  Sign-off, the skew check and the views extract the renamed database
+  and are not touched. The fix, naming those nets apart where
+  flow/clock_balance.tcl makes them, has not been run (runs/route_11.rst).
 - flow/cts.tcl and scripts/trunk_rule.tcl each trace the clock network
   in their own code, so that the check does not lean on the flow.
 - The clock tree stage's mirroring turns two wire buffers (wire19503 and
