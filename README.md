@@ -12,8 +12,8 @@ closed at 75 MHz at an end-of-life timing grade.
 The block is **not signed off**, and release 1.0 has not been made. The
 statement of work (sections 5 and 7) accepts the block only when one
 `make signoff` from a clean checkout of one commit gives `SIGNOFF PASS`
-and the project's own checks pass. No clean run has passed since
-route-9 (b46123e).
+and the project's own checks pass. The last clean run to pass sign-off
+was route-9 (b46123e), with the own checks' misses below.
 
 - Route-11, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
   clone of f992efe, was to be the release run. It stopped in the ECO
