@@ -92,6 +92,17 @@ did not change after the retry, or repair that path another way, and
 it has to be tried on route-11's second-round database before a clean
 run.
 
+One probe after route-11b, on route-11's second-round database in a
+session of the stage's own set-up (both SPEF files read, incremental
+global route started, no edit): ``estimate_parasitics -global_routing``
+over every net from the routes read back from the guides finished with
+84 warnings of a missing route to a pin (EST-0026, on other nets) and
+none on net16424. The stop therefore follows a change that the repair
+made around that net in its first move, not the net's stored guides;
+which move has not been read. The same probe with the guides on li1
+removed first stopped on EST-0005 (no global route), so those guides
+are what the incremental route reads back.
+
 Every other check passed: hold +0.094 ns at the fast corner in both
 modes, shift setup +12.888 ns, no pin over its slew or capacitance
 limit, clock-pin slew 127.9 ps at typical, 79,537 placed cells at 48.4%,
