@@ -100,8 +100,8 @@ over every net from the routes read back from the guides finished with
 none on net16424. The stop therefore follows a change that the repair
 made around that net in its first move, not the net's stored guides;
 which move has not been read. The same probe with the guides on li1
-removed first stopped on EST-0005 (no global route), so those guides
-are what the incremental route reads back.
+removed first stopped on EST-0005 (no global route): without them the
+incremental route read back no routes at all.
 
 Every other check passed: hold +0.094 ns at the fast corner in both
 modes, shift setup +12.888 ns, no pin over its slew or capacitance
