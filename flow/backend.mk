@@ -65,16 +65,16 @@ finish gds: $(BUILD)/final/dfb.gds
 ECO_SPEF ?=
 ECO_SPEF_CHECK = $(call run,$(1)-spef-check,$(BUILD)/$(1),python3 scripts/spef_check.py $(BUILD_DIR)/$(1)/slow.spef $(BUILD_DIR)/$(1)/fast.spef)
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/finish.tcl scripts/spef_check.py $(ROUTED_SESSION) $(ECO_SPEF) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/eco_round.sh flow/clock_balance.tcl flow/extract.tcl flow/finish.tcl scripts/spef_check.py $(ROUTED_SESSION) $(ECO_SPEF) FORCE
 	$(call stamp)
 
 $(BUILD)/eco/dfb.gds: $(BUILD)/eco/inputs.sha256
 	$(if $(ECO_SPEF),,$(call run,eco-extract,$(BUILD)/eco1,$(OPENROAD) -no_init -no_splash -exit flow/extract.tcl))
-	$(call run,eco1,$(BUILD)/eco1,ECO_STAGE=eco1 ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	$(call run,eco1,$(BUILD)/eco1,ECO_STAGE=eco1 ECO_SPEF=$(ECO_SPEF) flow/eco_round.sh $(OPENROAD) -no_init -no_splash -exit)
 	$(call ECO_SPEF_CHECK,eco1)
-	$(call run,eco2,$(BUILD)/eco2,ECO_STAGE=eco2 ECO_CLOCK_EDITS=0 ECO_BALANCE=1 ECO_INPUT=eco1/dfb.odb ECO_SPEF=$(BUILD_DIR)/eco1/slow.spef $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	$(call run,eco2,$(BUILD)/eco2,ECO_STAGE=eco2 ECO_CLOCK_EDITS=0 ECO_BALANCE=1 ECO_INPUT=eco1/dfb.odb ECO_SPEF=$(BUILD_DIR)/eco1/slow.spef flow/eco_round.sh $(OPENROAD) -no_init -no_splash -exit)
 	$(call ECO_SPEF_CHECK,eco2)
-	$(call run,eco,$(BUILD)/eco,ECO_STAGE=eco ECO_CLOCK_EDITS=0 ECO_INPUT=eco2/dfb.odb ECO_SPEF=$(BUILD_DIR)/eco2/slow.spef $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	$(call run,eco,$(BUILD)/eco,ECO_STAGE=eco ECO_CLOCK_EDITS=0 ECO_INPUT=eco2/dfb.odb ECO_SPEF=$(BUILD_DIR)/eco2/slow.spef flow/eco_round.sh $(OPENROAD) -no_init -no_splash -exit)
 	$(call ECO_SPEF_CHECK,eco)
 	$(call run,eco-finish,$(BUILD)/eco,FINISH_DB=$(BUILD_DIR)/eco/dfb.odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl)
 

@@ -422,15 +422,54 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
 # the global routes that the round's incremental route read back from the
 # database: route-11's last round, repairing setup at
 # u_solver.operand_a[8] (-0.004 ns), found the route of net16424 from its
-# driver to 1 of its 11 pins. Holding the net and its cells did not help,
-# since the resizer had already marked the net's parasitics stale and
-# rebuilt them first on each retry. So the net's driver is joined to it
-# again, which marks the net changed, and the incremental route is closed,
-# which routes every changed net again, and opened again, and the repair
-# runs again. A second stop on the same net
-# ends the stage.
+# driver to 1 of its 11 pins, when it built the net's tree to try a move
+# on the path; the net's global route read back from the guides does not
+# join the driver to the other pins. Two retries in the same session failed:
+# holding the net and its cells (the resizer had marked the net's
+# parasitics stale and rebuilt them first on every retry, 20 times), and
+# routing the changed nets globally again (the repair then read them on
+# global-route estimates, passed the path, and route-11b missed setup on it
+# by 0.011 ns at sign-off). Holding the net and its cells from the start
+# does not help: the repair builds the tree of a driver on the path before
+# it looks at dont_touch. Estimating every net's parasitics from the global
+# routes and reading the extraction again clears the stale marks but makes
+# the slew repair build trees from the global routes too, and it stopped
+# on a reset net whose route misses a pin even when routed again (net14750).
+# So the round names the net in treeless_nets.txt in its folder and ends
+# with status 3, and flow/eco_round.sh runs it again from its input
+# database. There each net so named is routed globally again before any
+# edit (its driver is joined to it again, which marks it changed, and the
+# incremental route is closed and opened again), and both corners'
+# extraction is read again, so that the repair starts on extracted
+# parasitics. Its detailed wires stay as they are. On route-11's second-round
+# database this let the setup repair take u_solver.operand_a[8] from -0.004
+# ns to +0.087 ns by one resize, by its own figures.
+set treeless_file $stage_dir/treeless_nets.txt
+set treeless_nets {}
+if {[file exists $treeless_file]} {
+    set channel [open $treeless_file]
+    set treeless_nets [split [string trim [read $channel]] "\n"]
+    close $channel
+}
+if {[llength $treeless_nets] > 0} {
+    foreach name $treeless_nets {
+        set db_net [$block findNet $name]
+        if {$db_net eq "NULL" || [$db_net getFirstOutput] eq "NULL"} {
+            error "ECO: net $name of $treeless_file is not in the design or has no driver"
+        }
+        set driver [$db_net getFirstOutput]
+        $driver disconnect
+        $driver connect $db_net
+    }
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+    dict for {scene spef} $corner_spef {
+        read_spef -corner $scene $spef
+    }
+    timing_summary $stage_dir/before_reroute.rpt
+}
+puts "ECO: [llength $treeless_nets] nets routed globally again before the edits: no tree from their global routes ([join $treeless_nets {, }])"
 proc repair_leaving_held_nets {args} {
-    set rerouted {}
     for {set attempt 0} {$attempt < 20} {incr attempt} {
         if {![catch {tee -variable output $args} message]} {
             return
@@ -441,19 +480,12 @@ proc repair_leaving_held_nets {args} {
             set_dont_touch [get_nets $name]
             lappend ::held_nets $name
         } elseif {[regexp {RSZ-0074} $message] && [regexp {RSZ-0074\][^\n]* and net '([^']+)'} $output -> name]
-                  && $name ni $rerouted} {
-            puts "ECO: no tree from the global route of net $name; the changed nets are routed globally again"
-            # The driver is joined to the net again, so that the router takes
-            # the net for changed
-            set db_net [$::block findNet $name]
-            set driver [$db_net getFirstOutput]
-            if {$driver ne "NULL"} {
-                $driver disconnect
-                $driver connect $db_net
-            }
-            global_route -end_incremental -allow_congestion
-            global_route -start_incremental
-            lappend rerouted $name
+                  && $name ni $::treeless_nets} {
+            puts "ECO: no tree from the global route of net $name; the round ends and runs again with the net routed globally again"
+            set channel [open $::treeless_file a]
+            puts $channel $name
+            close $channel
+            exit 3
         } else {
             error $message $trace
         }
