@@ -209,6 +209,16 @@ gates and repair buffers, without macros.
      - 0 (router and DRC deck)
      - 79,537 (sign-off, placed cells)
      - 0.686
+   * - route-11c
+     - a copy of route-11's build, last ECO round from c106070
+     - the ECO round run again from its input database after RSZ-0074, with the net routed globally again; whole sign-off run: SIGNOFF PASS
+     - +0.085 (sign-off)
+     - 0.000
+     - +0.095 (sign-off, both modes, fast corner)
+     - 0
+     - 0 (router and DRC deck)
+     - 79,523 (sign-off, placed cells)
+     - 0.686
 
 Records:
 
@@ -246,6 +256,7 @@ Records:
   route-10b, its last ECO round again with the slow-wire rule mended.
 * route_11.rst: route-11, the clean run of f992efe that stopped on
   RSZ-0074 in the ECO stage's last round, route-11b with the retry of
-  36e4fc1 and its setup miss, where the trunk wire off the rule lies
+  36e4fc1 and its setup miss, route-11c with the rerun of c106070 and
+  its SIGNOFF PASS, where the trunk wire off the rule lies
   and the trials at global route, and the flow's SPEF read-back of nets
   named like instances.

@@ -1,13 +1,14 @@
-Route 11: the release run of f992efe, and route-11b
-===================================================
+Route 11: the release run of f992efe, route-11b and route-11c
+=============================================================
 
 Route-11 was to be the release run of 1.0: ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` in a fresh clone of f992efe with an empty build
 folder, the flow of route-10b (the third clock tree design, and the ECO
 stage's slow-wire rule of 944a54b) from synthesis on. It stopped in the
 ECO stage's last round, so release 1.0 has not been made. Route-11b is
-route-11's build with that round, fill and GDS run again from 4f52500,
-then sign-off and the own checks.
+route-11's build with that round, fill and GDS run again from 36e4fc1,
+then sign-off and the own checks; route-11c ran the same round from
+c106070 on a copy of that build and passed sign-off.
 
 Route-11
 --------
@@ -102,6 +103,11 @@ made around that net in its first move, not the net's stored guides;
 which move has not been read. The same probe with the guides on li1
 removed first stopped on EST-0005 (no global route): without them the
 incremental route read back no routes at all.
+That reading was wrong. In route-11c (below) the repair stopped on the
+same tree with the net and every cell on it held from the start, before
+any change to it: the estimate lays the routes read back as wire, while
+the resizer builds a driver's tree by walking them from the driver's pin
+and reached one of the eleven loads.
 
 Every other check passed: hold +0.094 ns at the fast corner in both
 modes, shift setup +12.888 ns, no pin over its slew or capacitance
@@ -150,6 +156,58 @@ u_solver.u_regs.g_word[6].value[2] at 3.671 ns, capture
 u_solver.operand_a[2] at 2.772 ns), 57 ps later at launch. The second
 round's balance aimed at 3.440 ns (route-10 3.478 ns), and the latest
 sinks again sit behind the first round's clock repeaters.
+
+Route-11c: the last ECO round again, from c106070
+--------------------------------------------------
+
+A copy of route-11's build folder up to the ECO stage's second round
+ran the last round with flow/eco.tcl and flow/eco_round.sh as they
+stand in c106070, fill and GDS, then sign-off (``signoff run
+signoff/dfb.toml``, without --record) and the skew and trunk checks,
+all at ``THREADS=8``. Three tries came first, each a run of the round
+on the same database:
+
+* net16424 and every cell on it held with dont_touch from the start:
+  the repair stopped on RSZ-0074 at the same net before any change;
+* the net routed globally again, then every net's parasitics estimated
+  from the global routes and the extraction read again: the slew
+  repair then built its trees from the global routes too and stopped
+  on RSZ-0074 at net14750, a reset net of 24 pins, even after that net
+  was routed globally again;
+* two short probes on the same database, the repair without its
+  buffering, cloning and buffer-removal moves, and the net routed
+  globally again with the extraction read again: both took
+  u_solver.operand_a[8] from -0.004 ns to +0.087 ns by one resize, by
+  the repair's own figures.
+
+c106070 takes the last of these. A round that stops on RSZ-0074 names
+the net in treeless_nets.txt in its folder and ends with status 3;
+flow/eco_round.sh then runs it again from its input database, and the
+round routes each named net globally again (its driver joined to it
+again and the incremental route closed and opened) and reads both
+corners' extraction again before any edit. In route-11c the round ran
+twice: the first stopped on net16424 as route-11's had, the second
+resized one cell on the path (setup +0.087 ns by the repair's figures),
+added 37 hold buffers, and routed 3,598 nets again; 38 cells new,
+resized or moved. The round's own extraction after routing read setup
+0.000 ns (no endpoint below zero) and hold +0.097 ns. The round took
+1,201 s with both runs.
+
+Sign-off of route-11c::
+
+    SIGNOFF PASS dfb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup +0.085 ns at the slow corner, hold +0.095 ns at the fast corner
+in both modes, shift setup +12.886 ns, 79,523 placed cells at 48.4%,
+4.174 m of wire and 569,660 vias, no router or DRC-deck error, LVS
+clean, IR drop 0.51%, 159.3 mW on the workload. The lock check is not
+applicable in a folder without the locked limits beside it. The own
+checks: clk skew 0.899 ns and insertion 3.869 ns (as route-11b), ring_clk
+0.479 and 2.712 ns, trunk share 78.89% (18,188 um of pin stubs, 3,795 um
+of detours and 7,726 um of runs off the rule). The scan shift simulation
+and the views were not run on route-11c. Route-11c is a test of the
+fix on a copied build, not a clean run; the clean run of c106070 is
+route-12.
 
 Where the trunk wire off the rule lies
 --------------------------------------

@@ -21,13 +21,17 @@ was route-9 (b46123e), with the own checks' misses below.
   the global routes read back from the database (RSZ-0074), and make
   stopped before sign-off (runs/route_11.rst).
 - Route-11b is route-11's build with that round, fill and GDS run again
-  by hand from 36e4fc1, which routes such a net globally again and
-  repeats the repair, then sign-off and the own checks. It gave
-  `SIGNOFF FAIL` on one setup endpoint, -0.011 ns at
-  u_solver.operand_a[8], the very path the round had stopped on: after
-  the retry the resizer read the rerouted nets on global-route estimates
-  and left the path. 36e4fc1 is therefore not the fix, and the next
-  clean run waits for one.
+  by hand from 36e4fc1, which routed such a net globally again and
+  repeated the repair in the same session. It gave `SIGNOFF FAIL` on one
+  setup endpoint, -0.011 ns at u_solver.operand_a[8], the very path the
+  round had stopped on: after the retry the resizer read the rerouted
+  nets on global-route estimates and left the path.
+- c106070 runs such a round again from its input database, with the net
+  routed globally again and the extraction read again before any edit
+  (flow/eco_round.sh). Route-11c, that round from c106070 on a copy of
+  route-11's build, passed sign-off (`SIGNOFF PASS dfb: 29 passed`,
+  setup +0.085 ns). It is a test of the fix, not a clean run; the clean
+  run of c106070 is route-12.
 - Route-10b (route-10's build with its last ECO round from 944a54b)
   remains the best routed database, with `SIGNOFF PASS dfb: 28 passed`;
   it too is not one clean run of one commit. The figures below are its
@@ -188,9 +192,10 @@ Closed:
   0.2 ps of the block timed the same way (runs/route_10.rst). The models
   carry no grade derates, which a parent applies (doc/integration.rst).
   Sign-off does not judge the views.
-- CI (`.ci/run`) from a clean clone of 36e4fc1: "6 passed, 0 failed" in
-  1,141 s, at THREADS=4 beside route-11b's ECO round (earlier: 2aad21f
-  in 978 s, beac86a in 827 s). Later commits change documents only.
+- CI (`.ci/run`) from a clean clone of c106070: "6 passed, 0 failed" in
+  1,023 s, at THREADS=4 beside route-12's detailed route and route-11c's
+  sign-off (earlier: 36e4fc1 in 1,141 s, 2aad21f in 978 s). Later
+  commits change documents only.
 - Route-11b's views were built and read back by the same commands, and
   every check passed; as its database fails sign-off, the views that
   the integration notes describe stay route-10b's.
@@ -224,11 +229,9 @@ judge):
   without a message. Two global-route trials did not hold up
   (runs/route_11.rst). See doc/trunk_rule.rst.
 - Release 1.0 and a clean `make signoff`: route-11, the clean run of
-  f992efe, stopped on RSZ-0074 in the ECO stage's last round, and
-  route-11b, that round again from 36e4fc1, failed sign-off by 0.011 ns
-  on the path the round had stopped on. The ECO stage needs a retry that
-  keeps the extraction for the nets it did not change; it has to be
-  tried on route-11's second-round database before the next clean run.
+  f992efe, stopped on RSZ-0074 in the ECO stage's last round. The rerun
+  of c106070 passed sign-off on a copy of route-11's build (route-11c);
+  the clean run of c106070 (route-12) has not yet given its verdict.
 - The flow's own SPEF read-back leaves out the wire of clock nets that
   share a name with an instance (STA-1652): 2,297 clock tree nets in the
   route stage's timing report and 1,437 nets of the second ECO round's
