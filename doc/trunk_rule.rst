@@ -39,10 +39,11 @@ Counting
 Measured share
 --------------
 
-Route-10b, ECO stage's database (runs/route_10.rst): 79.06% of
-141,251 um on 3,630 trunk nets, every one of them under the rule, with
-19,282 pin drops (28,707 um) left out. The target is missed. Route-8 read
-83.41% and route-9 80.00% by the same check, route-10's database after
+Route-12, the ECO stage's database of the release run (runs/route_12.rst):
+78.89% of 140,749 um on 3,522 trunk nets, every one of them under the
+rule, with 18,600 pin drops (27,874 um) left out; 636 nets carry some
+wire off the rule. The target is missed. Route-8 read 83.41%, route-9
+80.00% and route-10b 79.06% by the same check, route-10's database after
 its route stage 85.96%.
 
 .. list-table::
@@ -58,8 +59,8 @@ its route stage 85.96%.
    * - clock ports
      - 2
      - 100.00%
-     - 111.7
-     - 917.6
+     - 117.0
+     - 920.3
      - 0.0
      - 0.0
    * - trunk
@@ -71,46 +72,46 @@ its route stage 85.96%.
      - 15.6
    * - spine
      - 11
-     - 85.82%
-     - 4,950.4
+     - 86.39%
+     - 4,966.9
      - 29.2
-     - 125.3
-     - 697.2
+     - 112.2
+     - 674.8
    * - ring tree and other
-     - 35
-     - 81.22%
-     - 3,371.5
-     - 2,475.5
-     - 369.5
-     - 982.1
+     - 37
+     - 82.20%
+     - 3,391.2
+     - 2,539.5
+     - 365.7
+     - 918.2
    * - pads
-     - 3,137
-     - 20.27%
-     - 342.9
-     - 151.4
-     - 306.2
-     - 1,638.0
+     - 3,027
+     - 19.74%
+     - 295.1
+     - 85.5
+     - 212.7
+     - 1,334.4
    * - ribs
      - 117
-     - 85.16%
-     - 12,224.6
-     - 35,773.2
-     - 1,492.5
-     - 6,871.9
+     - 84.65%
+     - 11,875.0
+     - 35,824.9
+     - 1,752.8
+     - 6,896.8
    * - ECO clock repeaters
      - 5
-     - 47.24%
-     - 947.4
-     - 863.9
-     - 1,018.4
-     - 1,004.2
+     - 50.22%
+     - 1,056.0
+     - 957.1
+     - 985.9
+     - 1,009.3
    * - taps
      - 320
-     - 76.25%
-     - 42,959.3
-     - 5,111.2
-     - 7,469.5
-     - 7,500.1
+     - 75.61%
+     - 42,489.3
+     - 5,054.4
+     - 7,855.3
+     - 7,483.6
 
 Off-rule wire by kind
 ---------------------
@@ -119,8 +120,7 @@ The script sorts the off-rule wire on met1 and met2 into three kinds: a
 pin stub is a segment of at most 20 um with an end within 20 um of a pin
 of its net (after the drops of at most 5 um are left out), a detour is
 any other segment of at most 20 um, and a run is a longer segment. On
-route-10b's ECO database (scripts/trunk_rule.tcl of 41cfa2e), of
-29,583 um off the rule:
+route-12's ECO database, of 29,710 um off the rule:
 
 .. list-table::
    :header-rows: 1
@@ -129,41 +129,49 @@ route-10b's ECO database (scripts/trunk_rule.tcl of 41cfa2e), of
      - pin stubs (um)
      - detours (um)
      - runs (um)
-   * - taps
-     - 13,264.4
-     - 551.3
-     - 1,153.8
-   * - ribs
-     - 1,463.4
-     - 2,251.6
-     - 4,649.5
-   * - pads
-     - 1,944.2
+   * - clock ports
      - 0.0
      - 0.0
-   * - ECO clock repeaters
-     - 310.4
-     - 582.0
-     - 1,130.2
+     - 0.0
+   * - trunk
+     - 62.4
+     - 17.4
+     - 28.3
+   * - spine
+     - 663.8
+     - 66.9
+     - 56.2
    * - ring tree and other
-     - 881.0
-     - 144.7
-     - 325.9
-   * - spine and trunk
-     - 761.7
-     - 84.3
-     - 84.5
+     - 975.0
+     - 146.8
+     - 162.0
+   * - pads
+     - 1,547.1
+     - 0.0
+     - 0.0
+   * - ribs
+     - 1,446.7
+     - 2,300.5
+     - 4,902.4
+   * - ECO clock repeaters
+     - 312.5
+     - 734.6
+     - 948.1
+   * - taps
+     - 13,180.8
+     - 528.8
+     - 1,629.3
    * - all
-     - 18,625.2 (63%)
-     - 3,614.0 (12%)
-     - 7,343.9 (25%)
+     - 18,188.3 (61%)
+     - 3,795.0 (13%)
+     - 7,726.3 (26%)
 
-Route-11b's database gave 18,152.3, 3,800.5 and 8,314.7 um (78.49% on
-the rule). The taps' pin stubs, 45% of the whole, are the detailed
-router's drops on met2 from the wide met3 wire to each pad's input in
-the rows above and below it, inside the pin's global-route cell where
-the guides allow the lower layers; about 4 um a pin beyond the 5-um
-drop over 3,137 pad inputs. The runs are mostly ribs leaving their
+Route-10b's database gave 18,625.2, 3,614.0 and 7,343.9 um (79.06% on
+the rule). The taps' pin stubs, 44% of the whole on route-12, are the
+detailed router's drops on met2 from the wide met3 wire to each pad's
+input in the rows above and below it, inside the pin's global-route cell
+where the guides allow the lower layers; on route-10b about 4 um a pin
+beyond the 5-um drop over 3,137 pad inputs. The runs are mostly ribs leaving their
 drivers, which the clock tree stage stacks at the spine: up to 17 ribs
 share one column of global-route cells with about 7.5 met4 tracks, the
 order rule books one track a net where the double rule needs two, and
@@ -198,7 +206,7 @@ Worst nets
 ----------
 
 The script lists every trunk net below 100% with its lengths by layer.
-The ten with the most wire off the rule on route-10b:
+The ten with the most wire off the rule on route-12:
 
 .. list-table::
    :header-rows: 1
@@ -207,43 +215,43 @@ The ten with the most wire off the rule on route-10b:
      - share
      - off, met1 (um)
      - off, met2 (um)
-   * - eco_clock_repeater_1_net22945
-     - 6.71%
-     - 420.7
-     - 567.2
+   * - eco_clock_repeater_1_net22948
+     - 14.90%
+     - 447.0
+     - 577.8
    * - clk_rib_5_2_far_net
-     - 22.96%
-     - 329.9
-     - 537.5
-   * - eco_clock_repeater_4_net22948
-     - 49.10%
-     - 417.3
-     - 277.8
+     - 20.21%
+     - 389.4
+     - 581.6
+   * - clk_rib_5_3_far_net
+     - 27.59%
+     - 201.8
+     - 653.1
    * - clk_rib_5_7_net
-     - 38.60%
-     - 180.9
-     - 479.8
+     - 32.47%
+     - 221.4
+     - 508.7
+   * - eco_clock_repeater_4_net22951
+     - 50.40%
+     - 414.4
+     - 288.5
    * - clk_rib_6_5_net
-     - 1.52%
-     - 16.8
-     - 580.2
+     - 0.00%
+     - 28.6
+     - 579.4
    * - clk_rib_4_11_far_net
      - 57.24%
      - 39.5
      - 497.1
-   * - clk_rib_5_3_far_net
-     - 58.25%
-     - 145.6
-     - 387.9
    * - clk_rib_3_8_net
-     - 10.29%
-     - 28.2
-     - 488.1
-   * - clk_rib_4_11_net
-     - 13.73%
-     - 47.8
-     - 393.5
+     - 10.42%
+     - 7.1
+     - 508.8
    * - clk_rib_5_4_net
-     - 66.69%
-     - 146.6
-     - 216.0
+     - 61.69%
+     - 196.3
+     - 219.7
+   * - clk_rib_3_16_net
+     - 0.00%
+     - 24.6
+     - 337.1

@@ -219,6 +219,16 @@ gates and repair buffers, without macros.
      - 0 (router and DRC deck)
      - 79,523 (sign-off, placed cells)
      - 0.686
+   * - route-12
+     - c106070 from a clean clone
+     - the release run of 1.0; whole sign-off run: SIGNOFF PASS; own checks miss clk skew, clk insertion and the trunk share
+     - +0.085 (sign-off)
+     - 0.000
+     - +0.095 (sign-off, both modes, fast corner)
+     - 0
+     - 0 (router and DRC deck)
+     - 79,523 (sign-off, placed cells)
+     - 0.686
 
 Records:
 
@@ -260,3 +270,5 @@ Records:
   its SIGNOFF PASS, where the trunk wire off the rule lies
   and the trials at global route, and the flow's SPEF read-back of nets
   named like instances.
+* route_12.rst: route-12, the release run of c106070, its sign-off,
+  own checks and views.

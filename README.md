@@ -7,84 +7,60 @@ covariance from every fourth cell, and solves new MVDR weights in FP32
 between CPIs. It is one flat sky130hd block with nine SRAM macros,
 closed at 75 MHz at an end-of-life timing grade.
 
-![layout after the ECO stage](runs/route_10b/dfb_eco.png)
+![layout after the ECO stage](runs/route_12/dfb_eco.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The
-statement of work (sections 5 and 7) accepts the block only when one
-`make signoff` from a clean checkout of one commit gives `SIGNOFF PASS`
-and the project's own checks pass. The last clean run to pass sign-off
-was route-9 (b46123e), with the own checks' misses below.
+Release 1.0 is commit c106070. Its release run, route-12, was `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of c106070
+with an empty build folder, and sign-off passed (`SIGNOFF PASS dfb: 28
+passed`; runs/route_12.rst). Later commits change documents only.
 
-- Route-11, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
-  clone of f992efe, was to be the release run. It stopped in the ECO
-  stage's last round: the resizer could not rebuild net16424's tree from
-  the global routes read back from the database (RSZ-0074), and make
-  stopped before sign-off (runs/route_11.rst).
-- Route-11b is route-11's build with that round, fill and GDS run again
-  by hand from 36e4fc1, which routed such a net globally again and
-  repeated the repair in the same session. It gave `SIGNOFF FAIL` on one
-  setup endpoint, -0.011 ns at u_solver.operand_a[8], the very path the
-  round had stopped on: after the retry the resizer read the rerouted
-  nets on global-route estimates and left the path.
-- c106070 runs such a round again from its input database, with the net
-  routed globally again and the extraction read again before any edit
-  (flow/eco_round.sh). Route-11c, that round from c106070 on a copy of
-  route-11's build, passed sign-off (`SIGNOFF PASS dfb: 29 passed`,
-  setup +0.085 ns). It is a test of the fix, not a clean run; the clean
-  run of c106070 is route-12.
-- Route-10b (route-10's build with its last ECO round from 944a54b)
-  remains the best routed database, with `SIGNOFF PASS dfb: 28 passed`;
-  it too is not one clean run of one commit. The figures below are its
-  own.
-- The own checks miss on every routed database: clk skew and clk
-  insertion delay (route-10b 0.842 ns and 3.848 ns, route-11b 0.899 ns
-  and 3.869 ns, against 0.6 ns and 3.5 ns; ring_clk meets both), and the
-  share of clock trunk wire under the double-width rule (route-10b
-  79.06%, route-11b 78.49%, against 100%). Three clock tree designs have
-  run to a routed verdict (route-8, route-9, route-10), and each missed
-  skew and insertion by about the same. These misses stay in
-  signoff/pending with what limits them (below, under Open).
+The block is still **not signed off** against the statement of work
+(sections 5 and 7), which also asks that the project's own checks pass.
+They miss three targets on route-12, as on every routed database before
+it:
 
-`make signoff` therefore exits non-zero.
+- clk skew 0.899 ns against 0.6 ns, and clk insertion delay 3.869 ns
+  against 3.5 ns (ring_clk meets both, 0.479 ns and 2.712 ns);
+- the share of clock trunk wire under the double-width rule, 78.89%
+  against 100%.
+
+Three clock tree designs have run to a routed verdict (route-8, route-9,
+route-10), and each missed skew and insertion by about the same. The
+misses stay in signoff/pending with what limits them (below, under
+Open), so `make signoff` exits non-zero. The scan shift simulation, the
+third own check, passes.
 
 ## Targets
 
-Figures from route-10b (runs/route_10.rst): route-10's flow of 2aad21f
-from synthesis through the ECO stage's second round in a clean clone,
-the last ECO round, fill and GDS from 944a54b, and the whole sign-off
-run. Route-9 is given where it shows the change. Bench figures are from
-the workload run of the same sign-off run.
+Figures from route-12 (runs/route_12.rst), the release run; bench
+figures are from the workload run of its sign-off run. Route-10b, the
+best database before it (route-10's build with its last ECO round from
+944a54b, not one clean run), is given where it differs.
 
 | target (statement of work, section 5) | limit | measured | run |
 |---|---|---|---|
-| setup slack, func, slow corner | >= 0 ns | +0.114 ns (route-9 +0.051 ns) | route-10b |
-| hold slack, func and shift, every corner | >= 0 ns | +0.095 ns at the fast corner, the worst of both modes and all corners; reset removal met | route-10b |
-| setup slack, shift | >= 0 ns | +13.004 ns | route-10b |
-| clock skew | <= 0.6 ns | clk 0.842 ns (missed; route-9 0.852 ns), ring_clk 0.481 ns | route-10b |
-| insertion delay | <= 3.5 ns | clk 3.848 ns (missed; route-9 3.806 ns), ring_clk 2.709 ns | route-10b |
-| transition, data | 1.0 ns | no pin over (route-10: wire21110/A at 1.105 ns) | route-10b |
-| capacitance | Liberty | no pin over | route-10b |
-| transition, clock | 0.5 ns; sign-off 150 ps at typical | 127.9 ps at typical at most, no pin over | route-10b |
-| clock trunks under the double-width rule | 100% | 79.06% of the trunk length (missed; route-9 80.00%) | route-10b |
-| antenna | no violation | none | route-10b |
-| cycles per range cell | <= 32 | 32 | route-10b bench |
-| latency, last beat to last output | <= 48 cycles | 26 | route-10b bench |
-| solve cycles per region | <= 6,144 | 3,621 | route-10b bench |
-| utilization | 46% | 48.4% routed | route-10b |
-| die area | the frozen outline, 6.7688 mm2 | 3283.02 x 2061.76 um, met | route-10b |
-| static IR drop per rail | <= 3% | 0.52% | route-10b |
-| DRC and LVS | clean | no DRC error, LVS clean | route-10b |
-
-Route-11b (runs/route_11.rst) differs from this table in setup
-(-0.011 ns, failed), shift setup (+12.888 ns), hold (+0.094 ns), clk skew
-0.899 ns and insertion 3.869 ns, ring_clk 0.479 and 2.712 ns, the trunk
-share (78.49%), 79,537 placed cells, 4.173 m of wire, IR drop 0.51% and
-159.3 mW; the rest is as route-10b.
+| setup slack, func, slow corner | >= 0 ns | +0.085 ns (route-10b +0.114 ns) | route-12 |
+| hold slack, func and shift, every corner | >= 0 ns | +0.095 ns at the fast corner, the worst of both modes and all corners; reset removal met | route-12 |
+| setup slack, shift | >= 0 ns | +12.886 ns | route-12 |
+| clock skew | <= 0.6 ns | clk 0.899 ns (missed; route-10b 0.842 ns), ring_clk 0.479 ns | route-12 |
+| insertion delay | <= 3.5 ns | clk 3.869 ns (missed; route-10b 3.848 ns), ring_clk 2.712 ns | route-12 |
+| transition, data | 1.0 ns | no pin over | route-12 |
+| capacitance | Liberty | no pin over | route-12 |
+| transition, clock | 0.5 ns; sign-off 150 ps at typical | 127.9 ps at typical at most, no pin over | route-12 |
+| clock trunks under the double-width rule | 100% | 78.89% of the trunk length (missed; route-10b 79.06%) | route-12 |
+| antenna | no violation | none | route-12 |
+| cycles per range cell | <= 32 | 32 | route-12 bench |
+| latency, last beat to last output | <= 48 cycles | 26 | route-12 bench |
+| solve cycles per region | <= 6,144 | 3,621 | route-12 bench |
+| utilization | 46% | 48.4% routed | route-12 |
+| die area | the frozen outline, 6.7688 mm2 | 3283.02 x 2061.76 um, met | route-12 |
+| static IR drop per rail | <= 3% | 0.51% | route-12 |
+| DRC and LVS | clean | no DRC error, LVS clean | route-12 |
 
 Skew is that of scripts/clock_skew.tcl over pairs of register, latch
 and macro clock pins joined by a data path, on sign-off's slow-corner
-parasitics; the worst gate-enable pair is reported beside it (clk 1.064
-ns at 4.683 ns of gating slack). The trunk share is that of
+parasitics; the worst gate-enable pair is reported beside it (clk 1.093
+ns at 5.406 ns of gating slack). The trunk share is that of
 scripts/trunk_rule.tcl (doc/trunk_rule.rst).
 
 ## Size
@@ -95,17 +71,17 @@ synth-area`), near that estimate. The synthesis stage maps for delay at
 the graded period (flow/synth.tcl), which gives 56,818 cells, 8,083 of
 them buffers and inverters against the area mapping's 924. The
 area-mapped netlist has not been placed or timed. The placed design
-holds 79,622 cells as sign-off counts them (taps and fill left out):
-64,021 synthesized cells and resizer buffers, 7,845 antenna diodes,
-6,596 clock tree cells (gate clones, taps, pads and drivers), 1,111
-hold cells and 49 tie cells (route-10b). Nothing was padded or cut to
+holds 79,523 cells as sign-off counts them (taps and fill left out):
+64,022 synthesized cells and resizer buffers, 7,843 antenna diodes,
+6,488 clock tree cells (gate clones, taps, pads and drivers), 1,121
+hold cells and 49 tie cells (route-12). Nothing was padded or cut to
 meet the estimate. Four lanes are synthesized only (71,326 cells, `make
 synth-lanes4`): no four-lane layout and no top-level bench run of four
 lanes exists.
 
-Standard-cell area 0.687 mm2, 4.17 m of wire and 570,173 vias. Power on
-the workload 160 mW, 108 mW of it in the SRAMs and 37 mW in the clock
-network.
+Standard-cell area 0.686 mm2, 4.17 m of wire and 569,660 vias. Power on
+the workload 159 mW, 108 mW of it in the SRAMs and 37 mW in the clock
+network (route-12).
 
 ## RTL freeze
 
@@ -121,7 +97,7 @@ routed run, still sized its core from the synthesized area; the frozen
 RTL synthesizes 236 cells more, so it came out 0.46 um wider and missed
 the goal. Since 2197d70 the floorplan keeps the frozen outline (the
 frozen RTL's predicted utilization in it is 46.0%). Every run since
-route-7 kept it and met the goal at sign-off; route-10b has 0.687 mm2 of
+route-7 kept it and met the goal at sign-off; route-12 has 0.686 mm2 of
 standard cells at 48.4%. From the freeze on, CI runs coverage with the
 other function checks.
 
@@ -164,50 +140,57 @@ Closed:
   clock ports (since 6f13bea; route-7 gave it to 191 data nets too), and
   the ECO stage's balance gives it to the nets its pads make trunk nets
   (route-10: every trunk net under the rule).
-- Route-10b passes every sign-off check: setup, hold and reset removal
-  in both modes at every corner, data and clock slew, capacitance, the
-  die-area goal, equivalence, RTL match, structure, crossings,
-  placement, grid, routing, antenna, power, IR drop, DRC and LVS; the
-  scan shift simulation passes on the ECO stage's netlist. Route-9, one
-  clean `make signoff` of b46123e, passed them too.
-- ring_clk meets the skew and insertion limits (route-10b: 0.481 ns and
-  2.709 ns).
+- Route-12, the release run of c106070, passes every sign-off check:
+  setup, hold and reset removal in both modes at every corner, data and
+  clock slew, capacitance, the die-area goal, equivalence, RTL match,
+  structure, crossings, placement, grid, routing, antenna, power, IR
+  drop, DRC and LVS; the scan shift simulation passes on the ECO stage's
+  netlist. The lock check does not apply in a clone without the locked
+  limits beside it, and the committed limits compare equal to the lock
+  in the working checkout (`signoff run --only lock`, PASS). Route-9 (a
+  clean run of b46123e) and route-10b passed sign-off before it.
+- The ECO stage runs a round again from its input database where the
+  resizer cannot build a net's tree from the global routes read back
+  (RSZ-0074), with that net routed globally again first (c106070).
+  Route-11, the clean run of f992efe, stopped there, and route-11b's
+  retry in the same session left the path 0.011 ns short
+  (runs/route_11.rst). Route-12's last round ran again once, at net16424.
+- ring_clk meets the skew and insertion limits (route-12: 0.479 ns and
+  2.712 ns).
 - The ECO stage's session gives each corner a mode of its own and reads
   the parasitics ahead of the constraints: on route-10 its last round
   read hold +0.099 ns where sign-off read +0.095 ns.
 - The global route stage shifts cells whose met1 pin reaches just past
   an edge of the router's first-iteration boxes (runs/route_8_pin_access.rst):
-  route-10 met no DRT-1231 in any ECO round, where route-7 and route-8
+  route-10 and route-12 met no DRT-1231 in any ECO round, where route-7 and route-8
   met one in every round and route-9 one in its last.
 - The stage sessions share their set-up lines in flow/setup.tcl; the
   clock tree, corners, views and scan stages gave the same outputs before
   and after on route-9's databases at 8 threads.
-- Hand-off views from route-10b by the commands of `make views`: a
-  Liberty model and a SPEF at each corner (each corner in a session of
-  its own), the LEF abstract, the SDC of both modes, the GDS and the
-  netlist with and without supply pins. Read back by the commands of
-  `make views-check`: the LEF matches the die and its 214 pins, both
-  netlists match the layout's 79,631 instances, every driven net of
-  each SPEF is annotated, and filt_valid's arc in each model is within
-  0.2 ps of the block timed the same way (runs/route_10.rst). The models
-  carry no grade derates, which a parent applies (doc/integration.rst).
-  Sign-off does not judge the views.
+- Hand-off views from route-12 by `make views`: a Liberty model and a
+  SPEF at each corner (each corner in a session of its own), the LEF
+  abstract, the SDC of both modes, the GDS and the netlist with and
+  without supply pins. Read back by `make views-check`: the LEF matches
+  the die and its 214 pins, both netlists match the layout's 79,532
+  instances, every driven net of each SPEF is annotated, and
+  filt_valid's arc in each model is within 0.2 ps of the block timed the
+  same way (runs/route_12.rst). The models carry no grade derates, which
+  a parent applies (doc/integration.rst). Sign-off does not judge the
+  views.
 - CI (`.ci/run`) from a clean clone of c106070: "6 passed, 0 failed" in
   1,023 s, at THREADS=4 beside route-12's detailed route and route-11c's
   sign-off (earlier: 36e4fc1 in 1,141 s, 2aad21f in 978 s). Later
   commits change documents only.
-- Route-11b's views were built and read back by the same commands, and
-  every check passed; as its database fails sign-off, the views that
-  the integration notes describe stay route-10b's.
-- The trunk-rule report sorts the off-rule wire on met1 and met2 into
-  pin stubs, detours and runs (41cfa2e): on route-10b 63% of it is pin
-  stubs of 5 to 20 um and 25% runs over 20 um (doc/trunk_rule.rst).
+- The trunk-rule report (doc/trunk_rule.rst) gives route-12's share by
+  layer and part of the tree, and sorts the off-rule wire on met1 and
+  met2 into pin stubs, detours and runs: 61% of it is pin stubs of 5 to
+  20 um and 26% runs over 20 um.
 
 Open (the own checks' rows of signoff/pending, and what sign-off does not
 judge):
 
-- clk skew 0.842 ns and clk insertion delay 3.848 ns (route-10b, against
-  0.6 and 3.5 ns). Three clock tree designs have run to a routed verdict:
+- clk skew 0.899 ns and clk insertion delay 3.869 ns (route-12, against
+  0.6 and 3.5 ns; route-10b 0.842 and 3.848 ns). Three clock tree designs have run to a routed verdict:
   pads set on placement parasitics (route-8, 1.416 and 3.906 ns), the
   same with a balance on the extracted arrivals in the ECO stage
   (route-9, 0.852 and 3.806 ns), and rib repeaters at the clock tree
@@ -219,19 +202,15 @@ judge):
   clock repeaters on rib nets that routed to 1.5 to 2 times their
   estimate, whose groups set the late tail (runs/route_9.rst,
   runs/route_10.rst).
-- The trunk rule share, 79.06% on route-10b (78.49% on route-11b)
-  against 100%. Of the wire off the rule on route-10b, 63% is pin stubs:
+- The trunk rule share, 78.89% on route-12 (79.06% on route-10b)
+  against 100%. Of the wire off the rule on route-12, 61% is pin stubs:
   the taps' nets drop on met2 to each pad's input inside the pin's
-  global-route cell, about 4 um a pin beyond the 5-um drop. 25% is runs,
+  global-route cell, about 4 um a pin beyond the 5-um drop (route-10b). 26% is runs,
   mostly ribs leaving the rib drivers, which the clock tree stage stacks
   at the spine, so that up to 17 ribs share one column of global-route
   cells with about 7.5 met4 tracks and the router puts the rest on met2
   without a message. Two global-route trials did not hold up
   (runs/route_11.rst). See doc/trunk_rule.rst.
-- Release 1.0 and a clean `make signoff`: route-11, the clean run of
-  f992efe, stopped on RSZ-0074 in the ECO stage's last round. The rerun
-  of c106070 passed sign-off on a copy of route-11's build (route-11c);
-  the clean run of c106070 (route-12) has not yet given its verdict.
 - The flow's own SPEF read-back leaves out the wire of clock nets that
   share a name with an instance (STA-1652): 2,297 clock tree nets in the
   route stage's timing report and 1,437 nets of the second ECO round's
