@@ -211,6 +211,15 @@ judge):
   cells with about 7.5 met4 tracks and the router puts the rest on met2
   without a message. Two global-route trials did not hold up
   (runs/route_11.rst). See doc/trunk_rule.rst.
+- The ECO rounds read their global routes back from the database's
+  guides, and some nets come back without a route that joins all their
+  pins: 84 warnings of a missing route to a pin (EST-0026) on route-11's
+  second-round database. The resizer stops on such a net when it builds
+  the net's tree (RSZ-0074); the rerun of c106070 routes the net globally
+  again, which mended net16424, but a reset net of 24 pins (net14750)
+  still missed a pin after that in a trial of route-11c, so a round that
+  reaches such a net would stop. Why the guides read back so has not
+  been found (runs/route_11.rst).
 - The flow's own SPEF read-back leaves out the wire of clock nets that
   share a name with an instance (STA-1652): 2,297 clock tree nets in the
   route stage's timing report and 1,437 nets of the second ECO round's
