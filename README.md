@@ -179,7 +179,8 @@ Closed:
   views.
 - CI (`.ci/run`) from a clean clone of c106070: "6 passed, 0 failed" in
   1,023 s, at THREADS=4 beside route-12's detailed route and route-11c's
-  sign-off (earlier: 36e4fc1 in 1,141 s, 2aad21f in 978 s). Later
+  sign-off; from a clean clone of 1391a8a (route-12's records on top of
+  c106070): "6 passed, 0 failed" in 863 s on an idle machine. Later
   commits change documents only.
 - The trunk-rule report (doc/trunk_rule.rst) gives route-12's share by
   layer and part of the tree, and sorts the off-rule wire on met1 and
