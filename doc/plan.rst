@@ -512,7 +512,11 @@ south-edge clock pin, one for each half of the spine. The spine runs
 along the band with one section driver for each rib, placed 0.4 of the
 way from the centre to its rib, and the ribs stand about every 300 um.
 A rib's gates and buffers are cut by height into taps of 12, and each
-group of four taps has a rib driver on the spine. A rib net over 0.17 pF
+group of four taps has a rib driver on the spine, below the taps' centre
+so that the rib nets leave the spine in different columns. The tree's
+nets are named apart from their drivers (``clk_tap_7_net`` for
+``clk_tap_7``), because a SPEF read back into the timer drops the wire
+of a net named like an instance. A rib net over 0.17 pF
 on placement parasitics gets a repeater on the rib, where the wire
 above it equals the wire below. Clock gates are cloned to at most 8
 registers within 100 um, placed at their registers' centroid, and early
@@ -532,3 +536,111 @@ ahead of the registers behind it, and sign-off's gating check times it
 with that skew included. The skew script reports the worst such pair and
 its gating check slack beside the figure (route-8: clk 1.253 ns at 7.665
 ns of slack, ring_clk 0.679 ns at 43.961 ns).
+
+Clock tree budget
+-----------------
+
+The budget is for clk at the slow corner with the grade, in late delays
+unless stated. The 7,419 clk sinks lie in the band, about 3,000 by
+900 um, and clkbuf_16 is the largest clock cell of the kit. A net above
+0.35 pF leaves more than 0.5 ns of slew at the slow corner, so the trees
+we drew need five cell stages below their split: a trunk for each half
+of the band, a section for each rib, a rib driver for every four taps, a
+tap for every twelve leaves, and the leaf (a clock gate, a register
+buffer or an SRAM pin buffer). The table gives each stage on route-12's
+routed database and on the fourth design's trial at the clock tree stage
+(placement parasitics). Between the two readings of the release tree,
+routing took 5 to 12% off the upper stages (trunk 0.613 to 0.538 ns,
+section 0.536 to 0.478 ns) and left taps and gates as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release tree, routed (route-12)
+     - fourth design, clock tree stage (trial C)
+   * - port net (clkbuf_8 drive)
+     - 0.225 ns, 0.10 pF
+     - 0.352 ns, 0.15 pF
+   * - root at the band centre
+     - none
+     - 0.421 ns, 0.02 pF
+   * - trunk (2)
+     - 0.526 to 0.550 ns
+     - 0.570 to 0.629 ns, 0.29 to 0.34 pF
+   * - section (11)
+     - 0.478 ns (0.433 to 0.513)
+     - 0.640 ns (0.589 to 0.699)
+   * - rib driver
+     - 0.375 ns (0.311 to 0.419), 37 with a repeater of 0.424 ns
+     - 0.543 ns (0.468 to 0.641)
+   * - tap
+     - 0.399 ns (0.317 to 0.470)
+     - 0.505 ns (0.390 to 0.590)
+   * - gate or register buffer
+     - 0.375 ns (0.316 to 0.456)
+     - 0.425 ns (0.349 to 0.500)
+   * - pads
+     - 0 to 4, 0.28 ns each
+     - none on clk
+
+Figures in brackets are the 5th and 95th percentiles over the stage's
+cells. Without pads the release tree reaches its registers in 2.40 ns
+at the mean, and the fourth design in 3.49 ns, of which 0.77 ns is the
+port net and root above the split.
+
+Skew between two registers on different halves is set by the five
+stages below the last common cell. Reconvergence credit cancels
+everything above it, and the grade leaves 1.134 - 0.95 = 0.184 ns of skew
+per nanosecond of unshared cell delay. The wire's 1.05/0.95 adds 0.1 ns
+per nanosecond of unshared wire delay, under 0.01 ns here. For the worst
+pairs this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - unshared cell delay (nominal)
+     - skew from the derates alone
+     - left for imbalance and routing
+   * - release tree without pads, mean branches
+     - 1.92 ns
+     - 0.35 ns
+     - 0.25 ns
+   * - release tree, route-12's worst pair
+     - 2.70 ns (capture)
+     - 0.50 ns
+     - 0.10 ns
+   * - fourth design, mean branches (trial C)
+     - 2.40 ns
+     - 0.44 ns
+     - 0.16 ns
+
+Route-12's worst pair (u_solver.u_regs.g_word[6].value[2] at 3.671 ns,
+u_solver.operand_a[2] at 2.772 ns) shares only the clock port. Its launch
+passes trunk, section, rib driver, the ECO stage's clock repeater, the
+rib repeater, tap and gate (3.446 ns late below the port), its capture
+trunk, section, two pads, rib driver, tap, a pad and gate (2.568 ns
+early). Of the 0.899 ns the derates make 0.50 ns and the port 0.02 ns,
+and 0.38 ns is the launch path's longer rib behind two repeaters. Each
+pad that balances a group adds about 0.05 ns of derate skew to every
+pair it lies under.
+
+Within a level the fourth design's branches spread by 0.07 to 0.25 ns
+between the 5th and 95th percentiles, because loads differ (rib nets from
+0.03 to 0.29 pF, taps from 0 to 0.14 pF, gates with one to four
+registers). A smaller size slows a lightly loaded driver by little, and
+each resize also moves its siblings, so trimming by size kept the spread
+near 0.4 to 0.5 ns at taps and leaves (trial C: taps 0.477 ns before,
+0.501 ns after). With 0.16 ns left for imbalance, no trim of the
+fourth design reaches 0.6 ns, and its insertion of 3.877 ns at the clock
+tree stage is over 3.5 ns before routing adds its part.
+
+We therefore see no tree that meets both limits with margin. A tree
+that splits at the port leaves 0.25 ns for imbalance at best, and one
+that splits at the band centre puts 0.77 ns above the split and leaves
+0.16 ns. Both limits are held by the kit's clock buffers at this corner
+(0.4 to 0.6 ns a stage) against the reach of the band. The release tree
+stays, with two fixes whose causes the records name: nets named apart
+from their drivers, and rib drivers spread along the spine.
+

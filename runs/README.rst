@@ -229,6 +229,16 @@ gates and repair buffers, without macros.
      - 0 (router and DRC deck)
      - 79,523 (sign-off, placed cells)
      - 0.686
+   * - tree-4 C
+     - 645d4b4 (branch tree4-trials) on route-12's scan database
+     - clock tree stage, placement parasitics; stopped: clk skew 0.825 ns, insertion 3.877 ns (release tree there: 0.976 and 3.448 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -272,3 +282,5 @@ Records:
   named like instances.
 * route_12.rst: route-12, the release run of c106070, its sign-off,
   own checks and views.
+* tree_4.rst: the fourth clock tree design, split at the band centre, and
+  its trials at the clock tree stage, where it was stopped.
