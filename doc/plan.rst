@@ -512,11 +512,7 @@ south-edge clock pin, one for each half of the spine. The spine runs
 along the band with one section driver for each rib, placed 0.4 of the
 way from the centre to its rib, and the ribs stand about every 300 um.
 A rib's gates and buffers are cut by height into taps of 12, and each
-group of four taps has a rib driver on the spine, below the taps' centre
-so that the rib nets leave the spine in different columns. The tree's
-nets are named apart from their drivers (``clk_tap_7_net`` for
-``clk_tap_7``), because a SPEF read back into the timer drops the wire
-of a net named like an instance. A rib net over 0.17 pF
+group of four taps has a rib driver on the spine. A rib net over 0.17 pF
 on placement parasitics gets a repeater on the rib, where the wire
 above it equals the wire below. Clock gates are cloned to at most 8
 registers within 100 um, placed at their registers' centroid, and early
@@ -640,7 +636,5 @@ We therefore see no tree that meets both limits with margin. A tree
 that splits at the port leaves 0.25 ns for imbalance at best, and one
 that splits at the band centre puts 0.77 ns above the split and leaves
 0.16 ns. Both limits are held by the kit's clock buffers at this corner
-(0.4 to 0.6 ns a stage) against the reach of the band. The release tree
-stays, with two fixes whose causes the records name: nets named apart
-from their drivers, and rib drivers spread along the spine.
-
+(0.4 to 0.6 ns a stage) against the reach of the band, and the release
+tree stays.

@@ -256,9 +256,7 @@ foreach iterm [$root_net getITerms] {
 # RIBS AND TAPS
 # A rib's gates and buffers are cut by height into taps of 12, split again
 # where a tap would reach over 300 um, and the taps into groups of four, each
-# fed by a rib driver on the spine below its taps. Stacked in one column at
-# the rib, up to 17 rib nets shared one column of global-route cells on
-# route-12 and routed to 1.5 to 2 times their estimate. The tree builder was tried under each rib
+# fed by a rib driver on the spine. The tree builder was tried under each rib
 # instead: it made two to four levels of uneven load, up to 0.44 pF on one
 # clkbuf_16, and 0.9 ns more insertion than these taps.
 set tap_size 12
@@ -293,11 +291,7 @@ dict for {rib pins} $rib_pins {
             [lindex $tap 0] connect [output_net $driver]
         }
         [$driver findITerm A] connect [lindex $section_nets $rib]
-        set sum_x 0
-        foreach tap $group {
-            incr sum_x [lindex $tap 1]
-        }
-        place_cell $driver [expr {$sum_x / [llength $group]}] [expr {$spine_y + (2 * ($index % 2) - 1) * $step / 3}]
+        place_cell $driver [lindex $rib_x $rib] [expr {$spine_y + (2 * $index - 1) * $step / 3}]
         incr index
         lappend rib_drivers $driver
     }

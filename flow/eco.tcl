@@ -571,68 +571,26 @@ dict for {name rule} $ruled_nets {
 # loses its wires and is routed again from its guides. Their old wires do not
 # reach the new pins, and a net joined by a removed buffer carries both old
 # wires, which the router cannot read back (DRT-1010, non-orthogonal wire).
+# So does every net under the trunk rule, changed or not: routing around
+# them on the database read back from disk, the router left 253 of the 1,969
+# such nets of route-5 with their driver cut from their loads in the
+# extracted RC network (checked by scripts/spef_check.py), which the route
+# stage, routing them from guides, never did.
 proc destroy_wire {net} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-
-# The router reads a wire back at each layer's own width, whatever rule the
-# wire was written with, and then checks the net's rule spacing between the
-# net's own shapes. Where a ruled segment on met3 or met4 is shorter than the
-# rule's width plus spacing (a jog between two tracks, or two vias close
-# together), the narrow shapes read back leave a notch that it reports as a
-# spacing violation and mends by routing pieces of the net again. On
-# route-12's second-round database, read back with no edit, that gave 3,219
-# violations on 395 trunk nets, and a round that kept their wires left 247
-# nets cut apart in its extraction (scripts/spef_check.py); route-5 had left
-# 253 so. Such nets therefore lose their wires and
-# are routed again from their guides, and every other ruled net keeps its
-# wire unless the router moves it to mend the routes around it (10 nets in
-# the round on that database, each whole in its extraction).
-proc misread_by_router {net} {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
-        return 0
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set width ""
-    set previous {}
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-            return 0
-        }
-        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-            || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
-            set width ""
-            set previous {}
-        } elseif {$opcode == $odb::dbWireDecoder_RULE} {
-            set width [[$decoder getRule] getWidth]
-        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-            set point [lrange [$decoder getPoint] 0 1]
-            set layer [$decoder getLayer]
-            set layer_rule [$rule getLayerRule $layer]
-            if {[llength $previous] == 2 && $width ne "" && $layer_rule ne "NULL" && $width > [$layer getWidth]} {
-                set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-                if {$length > 0 && $length < $width + [$layer_rule getSpacing]} {
-                    return 1
-                }
-            }
-            set previous $point
-        }
-    }
-}
-
 set touched 0
-set misread {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
     set redo [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+    if {!$redo && [$net getNonDefaultRule] ne "NULL"} {
+        set redo 1
+    }
     if {!$redo} {
         foreach iterm [$net getITerms] {
             if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
@@ -641,19 +599,12 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {!$redo && [misread_by_router $net]} {
-        set redo 1
-        lappend misread $name
-    }
     if {$redo} {
         destroy_wire $net
         incr touched
     }
 }
-set channel [open $stage_dir/misread_nets.txt w]
-puts -nonewline $channel [join $misread "\n"]
-close $channel
-puts "ECO: $touched nets routed again, [llength $misread] of them ruled nets that the router would misread"
+puts "ECO: $touched nets routed again"
 
 # Antenna repair reroutes its nets globally, and without -allow_congestion
 # it marks their guides congested wherever the stage's other nets crowd a

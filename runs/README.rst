@@ -239,6 +239,26 @@ gates and repair buffers, without macros.
      - 
      - 
      - 
+   * - route-13
+     - 8ae952e from a clean clone
+     - release tree with clock nets named apart and rib drivers spread; whole sign-off run: SIGNOFF FAIL (slack); own checks clk skew 1.243 ns, insertion 4.034 ns, trunk share 82.13%
+     - -0.254 (sign-off)
+     - -0.254
+     - +0.099 (sign-off, both modes, fast corner)
+     - 0
+     - 0 (router and DRC deck)
+     - 78,502 (sign-off, placed cells)
+     - 
+   * - route-14
+     - 5cc2c64 from a clean clone
+     - as route-13, with unchanged trunk wires kept in the ECO stage; stopped in the first ECO round's check: clk_rib_4_5_far_net cut apart in the extraction
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -284,3 +304,6 @@ Records:
   own checks and views.
 * tree_4.rst: the fourth clock tree design, split at the band centre, and
   its trials at the clock tree stage, where it was stopped.
+* route_13.rst: route-13 and route-14, the release tree with clock nets
+  named apart, rib drivers spread and trunk wires kept, both worse than
+  route-12.

@@ -12,7 +12,9 @@ closed at 75 MHz at an end-of-life timing grade.
 Release 1.0 is commit c106070. Its release run, route-12, was `make
 signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of c106070
 with an empty build folder, and sign-off passed (`SIGNOFF PASS dfb: 28
-passed`; runs/route_12.rst). Later commits change documents only.
+passed`; runs/route_12.rst). The flow on main is still 1.0's. Later
+commits add the plan's clock tree budget, the records of the runs after
+1.0, and a script that compares trunk wires between two databases.
 
 The block is still **not signed off** against the statement of work
 (sections 5 and 7), which also asks that the project's own checks pass.
@@ -25,10 +27,18 @@ it:
   against 100%.
 
 Three clock tree designs have run to a routed verdict (route-8, route-9,
-route-10), and each missed skew and insertion by about the same. The
-misses stay in signoff/pending with what limits them (below, under
-Open), so `make signoff` exits non-zero. The scan shift simulation, the
-third own check, passes.
+route-10), and each missed skew and insertion by about the same. A
+fourth, split once at the band centre, was stopped at the clock tree
+stage (clk 0.825 ns and 3.877 ns on placement parasitics,
+runs/tree_4.rst): the plan's clock tree budget (section Clock tree
+budget) finds that the grade's derates on five cell stages below any
+split take 0.35 to 0.44 ns of the 0.6 ns, and we see no tree that meets
+both limits with margin. Two clean runs of the release tree with fixes
+for causes the records name, route-13 and route-14, came out worse than
+route-12 (runs/route_13.rst), so 1.0 stays the release. The misses stay
+in signoff/pending with what limits them (below, under Open), so `make
+signoff` exits non-zero. The scan shift simulation, the third own check,
+passes.
 
 ## Targets
 
@@ -182,6 +192,17 @@ Closed:
   sign-off; from a clean clone of 1391a8a (route-12's records on top of
   c106070): "6 passed, 0 failed" in 863 s on an idle machine. Later
   commits change documents only.
+- The plan's clock tree budget gives each stage's delay on route-12's
+  routed database and on the fourth design at the clock tree stage, the
+  derates' share of the worst pairs' skew and what is left for
+  imbalance. The fourth design had a one-reviewer review with ten failing
+  cases (doc/design_review.rst, T1 to T10).
+- scripts/trunk_wire_diff.tcl compares every ruled net's rule and wire
+  between two databases and fails on any difference (TRUNK_DIFF_BEFORE,
+  TRUNK_DIFF_AFTER, and TRUNK_DIFF_EXCEPT for nets to leave out). It
+  failed on route-12's second-round and final databases (3,101 of 3,522
+  ruled nets differ, since every ECO round routes the trunk nets again)
+  and passed on a database against itself. The flow does not call it.
 - The trunk-rule report (doc/trunk_rule.rst) gives route-12's share by
   layer and part of the tree, and sorts the off-rule wire on met1 and
   met2 into pin stubs, detours and runs: 61% of it is pin stubs of 5 to
@@ -202,7 +223,10 @@ judge):
   skew under the grade's derates, and in every design the ECO stage put
   clock repeaters on rib nets that routed to 1.5 to 2 times their
   estimate, whose groups set the late tail (runs/route_9.rst,
-  runs/route_10.rst).
+  runs/route_10.rst). The fourth design, split at the band centre, was
+  stopped at the clock tree stage (runs/tree_4.rst), and route-13's rib
+  drivers spread along the spine left a later tail behind rib 5
+  (1.243 and 4.034 ns).
 - The trunk rule share, 78.89% on route-12 (79.06% on route-10b)
   against 100%. Of the wire off the rule on route-12, 61% is pin stubs:
   the taps' nets drop on met2 to each pad's input inside the pin's
@@ -211,7 +235,13 @@ judge):
   at the spine, so that up to 17 ribs share one column of global-route
   cells with about 7.5 met4 tracks and the router puts the rest on met2
   without a message. Two global-route trials did not hold up
-  (runs/route_11.rst). See doc/trunk_rule.rst.
+  (runs/route_11.rst). Route-13's spread rib drivers read 82.13%, in a
+  run that was worse in every other way. Keeping unchanged trunk wires in
+  the ECO stage gave no higher share after a round (85.56% against
+  85.55%), and the router cut one kept net apart (route-14,
+  clk_rib_4_5_far_net): it reads a ruled wire back at the layer's own
+  width and mends the notches this leaves around short jogs by routing
+  pieces of the net again. See doc/trunk_rule.rst.
 - The ECO rounds read their global routes back from the database's
   guides, and some nets come back without a route that joins all their
   pins: 84 warnings of a missing route to a pin (EST-0026) on route-11's
@@ -220,14 +250,25 @@ judge):
   again, which mended net16424, but a reset net of 24 pins (net14750)
   still missed a pin after that in a trial of route-11c, so a round that
   reaches such a net would stop. Why the guides read back so has not
-  been found (runs/route_11.rst).
+  been found (runs/route_11.rst). The ECO rounds themselves never
+  estimate parasitics from global routes (route-12's ECO logs hold no
+  EST-0026). Estimating every net so on route-12's second-round database
+  gave 84 warnings on 30 nets, 29 of them signal nets and one a leaf net
+  of the ring_clk tree (clknet_4_9__leaf_ring_clk_trunk, missing
+  clkload7/A). The rounds edit no net of the ring_clk tree.
 - The flow's own SPEF read-back leaves out the wire of clock nets that
   share a name with an instance (STA-1652): 2,297 clock tree nets in the
   route stage's timing report and 1,437 nets of the second ECO round's
   pads in the last round's repair are timed with pin loads only.
   Sign-off, the skew check and the views extract the renamed database
   and are not touched. The fix, naming those nets apart where
-  flow/clock_balance.tcl makes them, has not been run (runs/route_11.rst).
+  flow/clock_balance.tcl makes them, ran in route-13 (branch r1): no
+  STA-1652 warning in any stage. Route-13 also spread the rib drivers,
+  came out worse than route-12 and failed setup by 0.254 ns at one
+  endpoint, after its last round's setup repair had reported no
+  violation although the round read -0.084 ns before its edits; that
+  has not been explained. Both changes were taken out, and the naming
+  fix alone has not been run (runs/route_13.rst).
 - flow/cts.tcl and scripts/trunk_rule.tcl each trace the clock network
   in their own code, so that the check does not lean on the flow.
 - The clock tree stage's mirroring turns two wire buffers (wire19503 and
