@@ -190,8 +190,10 @@ Closed:
 - CI (`.ci/run`) from a clean clone of c106070: "6 passed, 0 failed" in
   1,023 s, at THREADS=4 beside route-12's detailed route and route-11c's
   sign-off; from a clean clone of 1391a8a (route-12's records on top of
-  c106070): "6 passed, 0 failed" in 863 s on an idle machine. Later
-  commits change documents only.
+  c106070): "6 passed, 0 failed" in 863 s on an idle machine; from a
+  clean clone of 2ba27d3 (main's flow back to 1.0's, with the records
+  of route-13 and route-14): "6 passed, 0 failed" in 880 s on an idle
+  machine.
 - The plan's clock tree budget gives each stage's delay on route-12's
   routed database and on the fourth design at the clock tree stage, the
   derates' share of the worst pairs' skew and what is left for
