@@ -14,10 +14,11 @@ proc new_net {name} {
     return $net
 }
 
-# a new cell whose output drives a new net of the same name
+# A net named like an instance loses its wire when the SPEF is read back
+# (STA-1652), so the output net takes a suffix.
 proc new_driver {cell name} {
     set inst [odb::dbInst_create [ord::get_db_block] [master $cell] $name]
-    [$inst findITerm X] connect [new_net $name]
+    [$inst findITerm X] connect [new_net ${name}_net]
     return $inst
 }
 

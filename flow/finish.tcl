@@ -20,7 +20,7 @@ tee -file $stage_dir/check_placement.rpt {check_placement -verbose}
 
 # NET NAMES
 # A Verilog module keeps nets and instances in one name space, so a net named
-# like an instance (the clock stage's clk_rib_N and clk_macro_N) is renamed.
+# like an instance is renamed. The clock stage names its nets apart already.
 set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]
