@@ -39,6 +39,15 @@ Counting
 Measured share
 --------------
 
+Route-16, the ECO stage's database of the release run of 1.1
+(runs/route_16.rst), read 78.90% of 140,804 um on 3,522 trunk nets,
+every one of them under the rule, with 18,559 pin drops (27,817 um)
+left out; 640 nets carry some wire off the rule. Its tables by part of
+the tree and by kind, as the check writes them, are in
+runs/route_16/trunk_rule.txt; no part's share differs from route-12's
+by more than one point. The tables and the account below are
+route-12's.
+
 Route-12, the ECO stage's database of the release run (runs/route_12.rst):
 78.89% of 140,749 um on 3,522 trunk nets, every one of them under the
 rule, with 18,600 pin drops (27,874 um) left out; 636 nets carry some

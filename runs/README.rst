@@ -259,6 +259,46 @@ gates and repair buffers, without macros.
      - 
      - 
      - 
+   * - route-15
+     - 2dff74e from a clean clone
+     - stopped in global route, since the first form of its ECO change stopped on route-13's filled database (EST-0104)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-16
+     - f3d4759 from a clean clone (release 1.1)
+     - release tree with clock nets named apart; whole sign-off run: SIGNOFF PASS dfb, 28 passed; own checks clk skew 0.896 ns, insertion 3.869 ns, trunk share 78.90%; scan shift passed
+     - +0.085 (sign-off)
+     - 0.000
+     - +0.095 (sign-off, both modes, fast corner)
+     - 0
+     - 0 (router and DRC deck)
+     - 79,536 (sign-off, placed cells)
+     - 0.686
+   * - route-17
+     - 4fbc649 (branch eco-hybrid-2) from a clean clone
+     - route-16's flow with ECO rounds that estimate the nets they change; stopped in the last ECO round (GRT-0703) after the second read -0.318 ns
+     - -0.318 (second ECO round's extraction)
+     - -0.379
+     - +0.064
+     - 0
+     - 
+     - 
+     - 
+   * - eco-13h
+     - 4fbc649's ECO rounds on route-13's filled database, four threads
+     - trial; after the last round setup -0.114 ns (route-13: -0.254 ns), hold +0.101 ns, on the round's own extraction
+     - -0.114
+     - -0.114
+     - +0.101
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -307,3 +347,7 @@ Records:
 * route_13.rst: route-13 and route-14, the release tree with clock nets
   named apart, rib drivers spread and trunk wires kept, both worse than
   route-12.
+* route_16.rst: route-16, the release run of f3d4759 (release 1.1,
+  clock nets named apart), route-15 and route-17 with ECO rounds that
+  estimate the nets they change, and that change's trial on route-13's
+  databases.

@@ -51,8 +51,11 @@ extraction 99 s and its rounds 1,504, 961 and 776 s.
   behind rib 5's repeaters.
 * The last round read setup -0.084 ns before its edits, yet its setup
   repair reported no violation (RSZ-0098), and after it had routed 2,740
-  nets again its extraction read -0.254 ns. Why the repair saw nothing
-  was not found.
+  nets again its extraction read -0.254 ns. The cause was found later
+  (route_16.rst): the round's rule had put a repeater
+  (eco_repeater_123123) on that path, and the resizer timed the
+  repeater's new nets with no wire (EST-0027), since the round's
+  parasitics came from SPEF alone.
 
 Sign-off::
 

@@ -7,23 +7,26 @@ covariance from every fourth cell, and solves new MVDR weights in FP32
 between CPIs. It is one flat sky130hd block with nine SRAM macros,
 closed at 75 MHz at an end-of-life timing grade.
 
-![layout after the ECO stage](runs/route_12/dfb_eco.png)
+![layout after the ECO stage](runs/route_16/dfb_eco.png)
 
-Release 1.0 is commit c106070. Its release run, route-12, was `make
-signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of c106070
-with an empty build folder, and sign-off passed (`SIGNOFF PASS dfb: 28
-passed`; runs/route_12.rst). The flow on main is still 1.0's. Later
-commits add the plan's clock tree budget, the records of the runs after
-1.0, and a script that compares trunk wires between two databases.
+Release 1.1 is commit f3d4759 (tag v1.1). Its release run, route-16,
+was `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone
+of f3d4759 with an empty build folder, and sign-off passed (`SIGNOFF
+PASS dfb: 28 passed`; runs/route_16.rst). It is release 1.0's flow
+(c106070, tag v1.0, route-12) with the clock nets that the flow makes
+named apart from their drivers, so that the flow times every clock net
+with its wire (no STA-1652 warning in any stage). Its figures are
+route-12's within 4 ps of clock and half a picosecond of slack. The
+flow on main is 1.1's; later commits add only records.
 
 The block is still **not signed off** against the statement of work
 (sections 5 and 7), which also asks that the project's own checks pass.
-They miss three targets on route-12, as on every routed database before
+They miss three targets on route-16, as on every routed database before
 it:
 
-- clk skew 0.899 ns against 0.6 ns, and clk insertion delay 3.869 ns
+- clk skew 0.896 ns against 0.6 ns, and clk insertion delay 3.869 ns
   against 3.5 ns (ring_clk meets both, 0.479 ns and 2.712 ns);
-- the share of clock trunk wire under the double-width rule, 78.89%
+- the share of clock trunk wire under the double-width rule, 78.90%
   against 100%.
 
 Three clock tree designs have run to a routed verdict (route-8, route-9,
@@ -33,44 +36,43 @@ stage (clk 0.825 ns and 3.877 ns on placement parasitics,
 runs/tree_4.rst): the plan's clock tree budget (section Clock tree
 budget) finds that the grade's derates on five cell stages below any
 split take 0.35 to 0.44 ns of the 0.6 ns, and we see no tree that meets
-both limits with margin. Two clean runs of the release tree with fixes
-for causes the records name, route-13 and route-14, came out worse than
-route-12 (runs/route_13.rst), so 1.0 stays the release. The misses stay
-in signoff/pending with what limits them (below, under Open), so `make
-signoff` exits non-zero. The scan shift simulation, the third own check,
-passes.
+both limits with margin. Clean runs of the release tree with fixes for
+causes the records name came out worse (route-13 and route-14,
+runs/route_13.rst) or, where they changed only the flow's own timing,
+the same (route-16). The misses stay in signoff/pending with what
+limits them (below, under Open), so `make signoff` exits non-zero. The
+scan shift simulation, the third own check, passes.
 
 ## Targets
 
-Figures from route-12 (runs/route_12.rst), the release run; bench
-figures are from the workload run of its sign-off run. Route-10b, the
-best database before it (route-10's build with its last ECO round from
-944a54b, not one clean run), is given where it differs.
+Figures from route-16 (runs/route_16.rst), the release run of 1.1;
+bench figures are from the workload run of its sign-off run. Route-12,
+the release run of 1.0, is given where it differs.
 
 | target (statement of work, section 5) | limit | measured | run |
 |---|---|---|---|
-| setup slack, func, slow corner | >= 0 ns | +0.085 ns (route-10b +0.114 ns) | route-12 |
-| hold slack, func and shift, every corner | >= 0 ns | +0.095 ns at the fast corner, the worst of both modes and all corners; reset removal met | route-12 |
-| setup slack, shift | >= 0 ns | +12.886 ns | route-12 |
-| clock skew | <= 0.6 ns | clk 0.899 ns (missed; route-10b 0.842 ns), ring_clk 0.479 ns | route-12 |
-| insertion delay | <= 3.5 ns | clk 3.869 ns (missed; route-10b 3.848 ns), ring_clk 2.712 ns | route-12 |
-| transition, data | 1.0 ns | no pin over | route-12 |
-| capacitance | Liberty | no pin over | route-12 |
-| transition, clock | 0.5 ns; sign-off 150 ps at typical | 127.9 ps at typical at most, no pin over | route-12 |
-| clock trunks under the double-width rule | 100% | 78.89% of the trunk length (missed; route-10b 79.06%) | route-12 |
-| antenna | no violation | none | route-12 |
-| cycles per range cell | <= 32 | 32 | route-12 bench |
-| latency, last beat to last output | <= 48 cycles | 26 | route-12 bench |
-| solve cycles per region | <= 6,144 | 3,621 | route-12 bench |
-| utilization | 46% | 48.4% routed | route-12 |
-| die area | the frozen outline, 6.7688 mm2 | 3283.02 x 2061.76 um, met | route-12 |
-| static IR drop per rail | <= 3% | 0.51% | route-12 |
-| DRC and LVS | clean | no DRC error, LVS clean | route-12 |
+| setup slack, func, slow corner | >= 0 ns | +0.085 ns (+0.0848; route-12 +0.0852 ns) | route-16 |
+| hold slack, func and shift, every corner | >= 0 ns | +0.095 ns at the fast corner (+0.0945; route-12 +0.0947 ns), the worst of both modes and all corners; reset removal met | route-16 |
+| setup slack, shift | >= 0 ns | +12.886 ns | route-16 |
+| clock skew | <= 0.6 ns | clk 0.896 ns (missed; route-12 0.899 ns), ring_clk 0.479 ns | route-16 |
+| insertion delay | <= 3.5 ns | clk 3.869 ns (missed; route-12 the same), ring_clk 2.712 ns | route-16 |
+| transition, data | 1.0 ns | no pin over | route-16 |
+| capacitance | Liberty | no pin over | route-16 |
+| transition, clock | 0.5 ns; sign-off 150 ps at typical | 127.9 ps at typical at most, no pin over | route-16 |
+| clock trunks under the double-width rule | 100% | 78.90% of the trunk length (missed; route-12 78.89%) | route-16 |
+| antenna | no violation | none | route-16 |
+| cycles per range cell | <= 32 | 32 | route-16 bench |
+| latency, last beat to last output | <= 48 cycles | 26 | route-16 bench |
+| solve cycles per region | <= 6,144 | 3,621 | route-16 bench |
+| utilization | 46% | 48.4% routed | route-16 |
+| die area | the frozen outline, 6.7688 mm2 | 3283.02 x 2061.76 um, met | route-16 |
+| static IR drop per rail | <= 3% | 0.51% | route-16 |
+| DRC and LVS | clean | no DRC error, LVS clean | route-16 |
 
 Skew is that of scripts/clock_skew.tcl over pairs of register, latch
 and macro clock pins joined by a data path, on sign-off's slow-corner
 parasitics; the worst gate-enable pair is reported beside it (clk 1.093
-ns at 5.406 ns of gating slack). The trunk share is that of
+ns at 5.405 ns of gating slack). The trunk share is that of
 scripts/trunk_rule.tcl (doc/trunk_rule.rst).
 
 ## Size
@@ -81,17 +83,17 @@ synth-area`), near that estimate. The synthesis stage maps for delay at
 the graded period (flow/synth.tcl), which gives 56,818 cells, 8,083 of
 them buffers and inverters against the area mapping's 924. The
 area-mapped netlist has not been placed or timed. The placed design
-holds 79,523 cells as sign-off counts them (taps and fill left out):
+holds 79,536 cells as sign-off counts them (taps and fill left out):
 64,022 synthesized cells and resizer buffers, 7,843 antenna diodes,
-6,488 clock tree cells (gate clones, taps, pads and drivers), 1,121
-hold cells and 49 tie cells (route-12). Nothing was padded or cut to
+6,488 clock tree cells (gate clones, taps, pads and drivers), 1,134
+hold cells and 49 tie cells (route-16). Nothing was padded or cut to
 meet the estimate. Four lanes are synthesized only (71,326 cells, `make
 synth-lanes4`): no four-lane layout and no top-level bench run of four
 lanes exists.
 
-Standard-cell area 0.686 mm2, 4.17 m of wire and 569,660 vias. Power on
+Standard-cell area 0.686 mm2, 4.17 m of wire and 569,740 vias. Power on
 the workload 159 mW, 108 mW of it in the SRAMs and 37 mW in the clock
-network (route-12).
+network (route-16).
 
 ## RTL freeze
 
@@ -107,7 +109,7 @@ routed run, still sized its core from the synthesized area; the frozen
 RTL synthesizes 236 cells more, so it came out 0.46 um wider and missed
 the goal. Since 2197d70 the floorplan keeps the frozen outline (the
 frozen RTL's predicted utilization in it is 46.0%). Every run since
-route-7 kept it and met the goal at sign-off; route-12 has 0.686 mm2 of
+route-7 kept it and met the goal at sign-off; route-16 has 0.686 mm2 of
 standard cells at 48.4%. From the freeze on, CI runs coverage with the
 other function checks.
 
@@ -150,41 +152,50 @@ Closed:
   clock ports (since 6f13bea; route-7 gave it to 191 data nets too), and
   the ECO stage's balance gives it to the nets its pads make trunk nets
   (route-10: every trunk net under the rule).
-- Route-12, the release run of c106070, passes every sign-off check:
-  setup, hold and reset removal in both modes at every corner, data and
-  clock slew, capacitance, the die-area goal, equivalence, RTL match,
-  structure, crossings, placement, grid, routing, antenna, power, IR
-  drop, DRC and LVS; the scan shift simulation passes on the ECO stage's
-  netlist. The lock check does not apply in a clone without the locked
-  limits beside it, and the committed limits compare equal to the lock
-  in the working checkout (`signoff run --only lock`, PASS). Route-9 (a
-  clean run of b46123e) and route-10b passed sign-off before it.
+- Route-16, the release run of f3d4759 (release 1.1), passes every
+  sign-off check: setup, hold and reset removal in both modes at every
+  corner, data and clock slew, capacitance, the die-area goal,
+  equivalence, RTL match, structure, crossings, placement, grid,
+  routing, antenna, power, IR drop, DRC and LVS; the scan shift
+  simulation passes on the ECO stage's netlist. The lock check does not
+  apply in a clone without the locked limits beside it, and the
+  committed limits compare equal to the lock in the working checkout
+  (`signoff run --only lock`, PASS). Route-9 (a clean run of b46123e),
+  route-10b and route-12 (the release run of 1.0) passed sign-off
+  before it.
+- The clock nets that the clock tree stage and the ECO stage's balance
+  make are named apart from their drivers (`_net`, since f3d4759), so
+  the SPEF that the flow reads back keeps their wire (STA-1652).
+  Route-16 gave no STA-1652 warning in any stage, where route-12 gave
+  1,001 in the route stage and in the second ECO round's read-back and
+  2,002 in the last round, which timed 1,437 to 2,297 clock nets on pin
+  loads only.
 - The ECO stage runs a round again from its input database where the
   resizer cannot build a net's tree from the global routes read back
   (RSZ-0074), with that net routed globally again first (c106070).
   Route-11, the clean run of f992efe, stopped there, and route-11b's
   retry in the same session left the path 0.011 ns short
-  (runs/route_11.rst). Route-12's last round ran again once, at net16424.
-- ring_clk meets the skew and insertion limits (route-12: 0.479 ns and
+  (runs/route_11.rst). Route-12's and route-16's last rounds ran again once, at net16424.
+- ring_clk meets the skew and insertion limits (route-16: 0.479 ns and
   2.712 ns).
 - The ECO stage's session gives each corner a mode of its own and reads
   the parasitics ahead of the constraints: on route-10 its last round
   read hold +0.099 ns where sign-off read +0.095 ns.
 - The global route stage shifts cells whose met1 pin reaches just past
   an edge of the router's first-iteration boxes (runs/route_8_pin_access.rst):
-  route-10 and route-12 met no DRT-1231 in any ECO round, where route-7 and route-8
+  route-10, route-12 and route-16 met no DRT-1231 in any ECO round, where route-7 and route-8
   met one in every round and route-9 one in its last.
 - The stage sessions share their set-up lines in flow/setup.tcl; the
   clock tree, corners, views and scan stages gave the same outputs before
   and after on route-9's databases at 8 threads.
-- Hand-off views from route-12 by `make views`: a Liberty model and a
+- Hand-off views from route-16 by `make views`: a Liberty model and a
   SPEF at each corner (each corner in a session of its own), the LEF
   abstract, the SDC of both modes, the GDS and the netlist with and
   without supply pins. Read back by `make views-check`: the LEF matches
-  the die and its 214 pins, both netlists match the layout's 79,532
+  the die and its 214 pins, both netlists match the layout's 79,545
   instances, every driven net of each SPEF is annotated, and
   filt_valid's arc in each model is within 0.2 ps of the block timed the
-  same way (runs/route_12.rst). The models carry no grade derates, which
+  same way (runs/route_16.rst). The models carry no grade derates, which
   a parent applies (doc/integration.rst). Sign-off does not judge the
   views.
 - CI (`.ci/run`) from a clean clone of c106070: "6 passed, 0 failed" in
@@ -204,8 +215,10 @@ Closed:
   TRUNK_DIFF_AFTER, and TRUNK_DIFF_EXCEPT for nets to leave out). It
   failed on route-12's second-round and final databases (3,101 of 3,522
   ruled nets differ, since every ECO round routes the trunk nets again)
-  and passed on a database against itself. The flow does not call it.
-- The trunk-rule report (doc/trunk_rule.rst) gives route-12's share by
+  and on route-16's routed and final databases (2,601 differ), and
+  passed on a database against itself. The flow does not call it.
+- The trunk-rule report (doc/trunk_rule.rst) gives route-16's share
+  (78.90%) and route-12's by
   layer and part of the tree, and sorts the off-rule wire on met1 and
   met2 into pin stubs, detours and runs: 61% of it is pin stubs of 5 to
   20 um and 26% runs over 20 um.
@@ -213,8 +226,9 @@ Closed:
 Open (the own checks' rows of signoff/pending, and what sign-off does not
 judge):
 
-- clk skew 0.899 ns and clk insertion delay 3.869 ns (route-12, against
-  0.6 and 3.5 ns; route-10b 0.842 and 3.848 ns). Three clock tree designs have run to a routed verdict:
+- clk skew 0.896 ns and clk insertion delay 3.869 ns (route-16, against
+  0.6 and 3.5 ns; route-12 0.899 and 3.869 ns, route-10b 0.842 and
+  3.848 ns). Three clock tree designs have run to a routed verdict:
   pads set on placement parasitics (route-8, 1.416 and 3.906 ns), the
   same with a balance on the extracted arrivals in the ECO stage
   (route-9, 0.852 and 3.806 ns), and rib repeaters at the clock tree
@@ -226,11 +240,13 @@ judge):
   clock repeaters on rib nets that routed to 1.5 to 2 times their
   estimate, whose groups set the late tail (runs/route_9.rst,
   runs/route_10.rst). The fourth design, split at the band centre, was
-  stopped at the clock tree stage (runs/tree_4.rst), and route-13's rib
+  stopped at the clock tree stage (runs/tree_4.rst), route-13's rib
   drivers spread along the spine left a later tail behind rib 5
-  (1.243 and 4.034 ns).
-- The trunk rule share, 78.89% on route-12 (79.06% on route-10b)
-  against 100%. Of the wire off the rule on route-12, 61% is pin stubs:
+  (1.243 and 4.034 ns), and timing every clock net with its wire
+  (route-16) left the tree as it was.
+- The trunk rule share, 78.90% on route-16 (78.89% on route-12, 79.06%
+  on route-10b) against 100%. Of the wire off the rule on route-12, 61%
+  is pin stubs:
   the taps' nets drop on met2 to each pad's input inside the pin's
   global-route cell, about 4 um a pin beyond the 5-um drop (route-10b). 26% is runs,
   mostly ribs leaving the rib drivers, which the clock tree stage stacks
@@ -258,19 +274,19 @@ judge):
   gave 84 warnings on 30 nets, 29 of them signal nets and one a leaf net
   of the ring_clk tree (clknet_4_9__leaf_ring_clk_trunk, missing
   clkload7/A). The rounds edit no net of the ring_clk tree.
-- The flow's own SPEF read-back leaves out the wire of clock nets that
-  share a name with an instance (STA-1652): 2,297 clock tree nets in the
-  route stage's timing report and 1,437 nets of the second ECO round's
-  pads in the last round's repair are timed with pin loads only.
-  Sign-off, the skew check and the views extract the renamed database
-  and are not touched. The fix, naming those nets apart where
-  flow/clock_balance.tcl makes them, ran in route-13 (branch r1): no
-  STA-1652 warning in any stage. Route-13 also spread the rib drivers,
-  came out worse than route-12 and failed setup by 0.254 ns at one
-  endpoint, after its last round's setup repair had reported no
-  violation although the round read -0.084 ns before its edits; that
-  has not been explained. Both changes were taken out, and the naming
-  fix alone has not been run (runs/route_13.rst).
+- The ECO rounds' setup repair times a net that it changes with no wire:
+  the rounds read their parasitics from SPEF alone, and the resizer then
+  has no estimate for a changed net (EST-0027). Route-13's last round
+  read -0.084 ns at u_solver.fail, put a repeater on that path, reported
+  no setup violation (RSZ-0098), and missed by 0.254 ns at sign-off.
+  Estimating every net from placement under the extraction lets the
+  repair see such nets (4fbc649, branch eco-hybrid-2), but a placement
+  estimate read the repeater's routed delay 0.18 to 0.25 ns short, its
+  trial on route-13's databases still missed by 0.114 ns, and on a clean
+  run (route-17) its second round came out 0.318 ns short where
+  route-16's reached zero and its last round stopped with GRT-0703
+  (runs/route_16.rst). The change is not taken; release 1.1's rounds
+  keep the blind spot, which route-12 and route-16 passed through.
 - flow/cts.tcl and scripts/trunk_rule.tcl each trace the clock network
   in their own code, so that the check does not lean on the flow.
 - The clock tree stage's mirroring turns two wire buffers (wire19503 and
