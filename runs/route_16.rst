@@ -213,10 +213,14 @@ simulation passed (8 chains of 988 and 989 cells).
      - 3.5 ns
      - 3.869 ns
      - 3.869 ns (missed)
-   * - clk trunk share
+   * - trunk share, both clocks
      - 100%
      - 78.89%
      - 78.90% (missed)
+   * - of it, part "ring tree and other"
+     - 100%
+     - 82.20%
+     - 82.82% (missed)
    * - ring_clk skew
      - 0.6 ns
      - 0.479 ns
@@ -243,7 +247,11 @@ simulation passed (8 chains of 988 and 989 cells).
      - 159.3 mW
 
 The trunk share is taken over every trunk net of both clocks, as
-scripts/trunk_rule.tcl reports it. The worst clk pair is route-12's:
+scripts/trunk_rule.tcl reports it. The check sorts nets by the name of
+their driver, not by clock: ring_clk's trunk driver counts under trunk
+and its pads under pad, and the part "ring tree and other" holds the
+nets of the ring_clk tree below its trunk with the clk nets whose
+drivers fall in no other part. The worst clk pair is route-12's:
 launch u_solver.u_regs.g_word[6].value[2] at 3.670 ns, capture
 u_solver.operand_a[2] at 2.774 ns. The latest sinks are route-12's,
 set_bounds[41] and its neighbours at 3.869 ns, behind a clock repeater
