@@ -204,7 +204,9 @@ Closed:
   c106070): "6 passed, 0 failed" in 863 s on an idle machine; from a
   clean clone of 2ba27d3 (main's flow back to 1.0's, with the records
   of route-13 and route-14): "6 passed, 0 failed" in 880 s on an idle
-  machine.
+  machine; from a clean clone of 03d133b (release 1.1's flow, f3d4759,
+  with route-16's records): "6 passed, 0 failed" in 925 s on an idle
+  machine, at THREADS=4.
 - The plan's clock tree budget gives each stage's delay on route-12's
   routed database and on the fourth design at the clock tree stage, the
   derates' share of the worst pairs' skew and what is left for
