@@ -261,7 +261,11 @@ judge):
   85.55%), and the router cut one kept net apart (route-14,
   clk_rib_4_5_far_net): it reads a ruled wire back at the layer's own
   width and mends the notches this leaves around short jogs by routing
-  pieces of the net again. See doc/trunk_rule.rst.
+  pieces of the net again. Holding the unchanged trunk wires as special
+  nets in a session of their own while the changed nets are routed, and
+  splicing those routes back, has not been tried. Route-16's trunk wire
+  differs between its routed and final databases on 2,601 ruled nets
+  (scripts/trunk_wire_diff.tcl). See doc/trunk_rule.rst.
 - The ECO rounds read their global routes back from the database's
   guides, and some nets come back without a route that joins all their
   pins: 84 warnings of a missing route to a pin (EST-0026) on route-11's
