@@ -58,14 +58,15 @@ finish gds: $(BUILD)/final/dfb.gds
 # of the one before: the first on the filled database (build/eco1) with the
 # clock gate splits and clock repeaters, the second (build/eco2) with the
 # clock balance, and the last (build/eco) with no clock edits, each checked
-# for nets cut apart in its extraction; then fills and streams into
+# for nets cut apart in its extraction, and up to two more rounds while the
+# last one reads negative slack (flow/eco_extra.sh); then fills and streams into
 # build/eco. ECO_SPEF may name sign-off's slow-corner parasitics of the
 # filled database (with the fast corner's beside them), which then replace
 # the first round's own extraction.
 ECO_SPEF ?=
 ECO_SPEF_CHECK = $(call run,$(1)-spef-check,$(BUILD)/$(1),python3 scripts/spef_check.py $(BUILD_DIR)/$(1)/slow.spef $(BUILD_DIR)/$(1)/fast.spef)
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/eco_round.sh flow/clock_balance.tcl flow/extract.tcl flow/finish.tcl scripts/spef_check.py $(ROUTED_SESSION) $(ECO_SPEF) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/eco_round.sh flow/eco_extra.sh flow/clock_balance.tcl flow/extract.tcl flow/finish.tcl scripts/spef_check.py $(ROUTED_SESSION) $(ECO_SPEF) FORCE
 	$(call stamp)
 
 $(BUILD)/eco/dfb.gds: $(BUILD)/eco/inputs.sha256
@@ -76,6 +77,7 @@ $(BUILD)/eco/dfb.gds: $(BUILD)/eco/inputs.sha256
 	$(call ECO_SPEF_CHECK,eco2)
 	$(call run,eco,$(BUILD)/eco,ECO_STAGE=eco ECO_CLOCK_EDITS=0 ECO_INPUT=eco2/dfb.odb ECO_SPEF=$(BUILD_DIR)/eco2/slow.spef flow/eco_round.sh $(OPENROAD) -no_init -no_splash -exit)
 	$(call ECO_SPEF_CHECK,eco)
+	$(call run,eco-extra,$(BUILD)/eco-extra,flow/eco_extra.sh $(OPENROAD) -no_init -no_splash -exit)
 	$(call run,eco-finish,$(BUILD)/eco,FINISH_DB=$(BUILD_DIR)/eco/dfb.odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl)
 
 eco: $(BUILD)/eco/dfb.gds
@@ -109,7 +111,7 @@ signoff: $(BUILD)/eco/dfb.gds
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 
 clean-backend:
-	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/eco1 $(BUILD)/eco2 $(BUILD)/eco $(BUILD)/views $(BUILD)/checks
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/eco1 $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/eco4 $(BUILD)/eco-extra $(BUILD)/eco $(BUILD)/views $(BUILD)/checks
 
 # HAND-OFF VIEWS
 # Liberty and SPEF at each corner, each corner in a session of its own; LEF

@@ -71,7 +71,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # DETAILED ROUTE WITH ANTENNA ROUNDS
 # Rerouted long nets can break the antenna rule again, so antennas are
 # repaired and the design routed again, up to three times. The trunk rule is
-# off while antenna repair reroutes (GRT-0183 otherwise).
+# off while antenna repair reroutes (GRT-0183 otherwise). The repair reads
+# the detailed wires, so one iteration serves (GRT-0121), and the 10% margin
+# covers the reroute of the nets that it changes.
 proc route_in_detail {drc_report} {
     set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
     detailed_route {*}$route_args
@@ -84,7 +86,7 @@ proc route_in_detail {drc_report} {
                 $net setNonDefaultRule NULL
             }
         }
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
         foreach entry $ruled_nets {
             lassign $entry net rule
             $net setNonDefaultRule $rule
@@ -107,4 +109,31 @@ proc extract_corners {dir {prefix ""}} {
     foreach corner {slow fast} {
         read_spef -corner $corner $dir/$prefix$corner.spef
     }
+}
+
+# HOLD DELAY CELLS
+# repair_timing stops on some hold endpoints without adding a buffer
+# (RSZ-0064), so each endpoint still short of hold gets a delay cell at its
+# pin where its setup slack can take it. Up to three passes.
+proc add_hold_delay_cells {prefix} {
+    set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+    set delay_count 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set short {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+            set pin [get_property $path_end endpoint]
+            if {[get_property $pin slack_max] > 1.5} {
+                lappend short $pin
+            }
+        }
+        if {[llength $short] == 0} {
+            break
+        }
+        foreach pin $short {
+            incr delay_count
+            insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+                -buffer_name ${prefix}_$delay_count -net_name ${prefix}_net_$delay_count
+        }
+    }
+    return $delay_count
 }

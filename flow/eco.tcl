@@ -507,28 +507,7 @@ foreach name $held_nets {
 repair_leaving_held_nets repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 
 # HOLD DELAY CELLS
-# repair_timing stops on some hold endpoints without adding a buffer
-# (RSZ-0064), so each endpoint still short of hold gets a delay cell at its
-# pin where its setup slack can take it. Up to three passes.
-set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
-set delay_count 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set short {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-        set pin [get_property $path_end endpoint]
-        if {[get_property $pin slack_max] > 1.5} {
-            lappend short $pin
-        }
-    }
-    if {[llength $short] == 0} {
-        break
-    }
-    foreach pin $short {
-        incr delay_count
-        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
-            -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
-    }
-}
+set delay_count [add_hold_delay_cells eco_hold]
 puts "ECO: $delay_count hold delay cells"
 
 # PLACEMENT

@@ -60,10 +60,10 @@ timing_summary $stage_dir/global_timing.rpt
 
 # REPAIR
 # On global-route parasitics, each step followed by legalization and an
-# incremental reroute of what moved. The slew margin covers the difference
-# between the flow's wire estimate and sign-off's extraction at the slow
-# corner, and the load of the antenna diodes added below: at 10% they left
-# 1,123 pins over the slew limit at sign-off.
+# incremental reroute of what moved. The margins cover the growth from the
+# global-route estimate to the routed net at the slow corner. On route-16 the
+# nets repaired here that came within half of their limit grew by up to 35%
+# in slew and 24% in capacitance, diode loads included.
 proc reroute_changed {} {
     global_route -start_incremental
     detailed_placement
@@ -71,7 +71,7 @@ proc reroute_changed {} {
     estimate_parasitics -global_routing
 }
 estimate_parasitics -global_routing
-repair_design -slew_margin 40 -cap_margin 25
+repair_design -slew_margin 35 -cap_margin 25
 reroute_changed
 if {[sta::worst_slack_cmd max] < 0.0} {
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap
@@ -79,16 +79,17 @@ if {[sta::worst_slack_cmd max] < 0.0} {
 }
 if {[sta::worst_slack_cmd min] < 0.0} {
     repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+    puts "hold delay cells: [add_hold_delay_cells hold_delay]"
     reroute_changed
 }
 timing_summary $stage_dir/repaired_timing.rpt
 
 # ANTENNAS
-# Each iteration reroutes globally, so two are run here and the rest after
-# detailed routing. Repair cannot follow them in this session, since the
-# parasitics are then inconsistent (EST-0104), so the repair above keeps a
-# slew margin for the diodes' load.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+# Jumpers only. The global routes misjudge the detailed wires' antenna
+# ratios: on route-16, diodes placed here with a 30% margin came to 6,398,
+# and 6,228 of the 7,843 in the final design sat on nets that passed without
+# any. Diodes go in after detailed routing, where the wires are known.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -jumper_only
 
 # PINS ON WORKER EDGES
 # The detailed router's first iteration works in boxes of seven gcells from

@@ -158,6 +158,7 @@ puts "SRAM pin buffers: $sram_buffers"
 # REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_pin_swap
 
 # LEGALIZATION
 detailed_placement

@@ -21,11 +21,16 @@ set parameters {}
 if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
     lappend parameters -G LANES=$::env(LANES)
 }
-read_slang -D SYNTHESIS --top dfb {*}$parameters {*}$::env(RTL_FILES)
+# The solver's floating-point unit is elaborated as a module of its own and
+# stays one until mapping, because it alone is mapped for delay.
+read_slang -D SYNTHESIS --top dfb --top dfb_fma --blackboxed-module dfb_fma {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top dfb
+setattr -mod -set keep_hierarchy 1 dfb_fma
 
 # GENERIC SYNTHESIS
-synth -top dfb -flatten -noabc
+# Multipliers are Booth-encoded and adders carry-lookahead (Kogge-Stone), so
+# that arithmetic mapped for area is not a ripple chain.
+synth -top dfb -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
 select -assert-none {t:$_DLATCH*}
 opt -purge
 
@@ -37,8 +42,12 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $slow_lib {*}$dont_use
 opt
 
-# ABC maps for delay against the period less uncertainty, over the slow-corner
-# aging derate, because its own timing knows neither.
+# FLOATING-POINT UNIT MAPPING
+# ABC maps the unit for delay against the period less uncertainty, over the
+# slow-corner aging derate, because its own timing knows neither. Mapped for
+# area, even with Booth multipliers and Kogge-Stone adders, its paths missed
+# by 0.79 ns after setup repair at placement, and none outside it by more
+# than 0.05 ns.
 set period_ps [expr {round((13333 - 400) / 1.134)}]
 set abc_script $out_dir/abc.script
 set handle [open $abc_script w]
@@ -48,7 +57,15 @@ set constraints $out_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell sky130_fd_sc_hd__buf_2\nset_load 5"
 close $handle
-abc -D $period_ps -script $abc_script -constr $constraints -liberty $slow_lib {*}$dont_use
+abc -D $period_ps -script $abc_script -constr $constraints -liberty $slow_lib {*}$dont_use dfb_fma
+
+# AREA MAPPING
+# The rest is mapped for area, and placement repairs setup on placed wires,
+# so only the paths that need it are sized up and buffered.
+abc -liberty $slow_lib {*}$dont_use dfb
+setattr -mod -unset keep_hierarchy dfb_fma
+flatten
+hierarchy -top dfb
 
 # CLEAN-UP
 setundef -zero

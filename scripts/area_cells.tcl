@@ -1,7 +1,8 @@
 yosys -import
 
 # The synthesis stage's steps with Yosys's own ABC script, which maps for
-# area, for the sizing record. The stage maps for delay at the graded period.
+# area, for the sizing record. The stage itself builds Booth multipliers and
+# Kogge-Stone adders and maps the floating-point unit for delay.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 set out_dir $::env(SYNTH_DIR)
 file mkdir $out_dir
