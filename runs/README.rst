@@ -4,8 +4,11 @@ Runs
 Each row is one flow or sign-off run that decided something. Timing is
 setup and hold worst slack at the slow corner with the grade derates
 (ss_100C_1v60, 1.134 late on cells), func mode, unless the row says
-otherwise. Area is the standard-cell area with taps, scan flops, clock
-gates and repair buffers, without macros.
+otherwise. Area is the standard-cell area with scan flops, clock gates
+and repair buffers, without macros. Sign-off's figure (cell_area_um2)
+leaves out taps, fill and decap cells; rows from another stage say so
+where they leave out taps, and earlier rows from the flow's own reports
+may hold them.
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +302,56 @@ gates and repair buffers, without macros.
      - 
      - 
      - 
+   * - synth-a
+     - r12 (8f3efc4), worktree, eight threads
+     - trial; area mapping, setup repair at placement; stopped after placement
+     - -22.078 (placement)
+     - -1,631.396
+     - +0.399
+     - 
+     - 
+     - 45,705 (placement)
+     - 0.494 (placement, without taps)
+   * - synth-b
+     - r12, worktree, four threads
+     - trial; Booth multipliers and Kogge-Stone adders mapped for area; stopped after global route, where repair left -1.614 ns in the floating-point unit
+     - -0.791 (placement); -1.614 (global route, repaired)
+     - -12.934; -52.583
+     - +0.063 (global route)
+     - 0
+     - 
+     - 46,041 (placement)
+     - 0.500 (placement, without taps)
+   * - synth-c
+     - r12, worktree, four threads
+     - trial; synth-b with the solver mapped for delay; passed both gates, not taken (more cells and area than synth-d)
+     - +0.014 (placement); 0.000 (global route, repaired)
+     - 0.000
+     - +0.057 (global route)
+     - 0
+     - 
+     - 57,133 (placement)
+     - 0.519 (placement, without taps)
+   * - synth-d
+     - r12, worktree, four threads (global route again at eight)
+     - trial; synth-b with the floating-point unit mapped for delay; global route hold -0.113 ns at one scan endpoint (RSZ-0064) until hold delay cells were added there, then both gates passed
+     - +0.099 (placement); 0.000 (global route, repaired)
+     - 0.000
+     - +0.055 (global route)
+     - 0
+     - 
+     - 51,076 (placement)
+     - 0.513 (placement, without taps)
+   * - route-18
+     - 20b32bc from a clean clone, eight threads
+     - release run for 1.2, second launch (the first was cut off in its ECO stage when the machine shut down); global route repaired to -0.583 ns on one endpoint; route stage 10,984 s; stopped after 5 h 5 min in the first ECO round, whose antenna reroute stood at 78 violations and then at 1 up to its 43rd iteration; no sign-off run, release 1.1 stays
+     - -0.583 (global route, repaired); -0.841 (route stage extraction)
+     - -0.583; -1.852
+     - +0.005 (global route); +0.009 (route stage)
+     - 0 (global route)
+     - 0 (route stage)
+     - 60,467 (route stage, scripts/cell_classes.tcl)
+     - 0.635 (route stage, without taps)
 
 Records:
 
@@ -351,3 +404,6 @@ Records:
   clock nets named apart), route-15 and route-17 with ECO rounds that
   estimate the nets they change, and that change's trial on route-13's
   databases.
+* route_18.rst: the area and power recovery around release 1.1's clock
+  tree, its trials synth-a to synth-d at placement and global route, and
+  route-18, the release run of 20b32bc.

@@ -13,7 +13,7 @@ import re
 import sys
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "dout0", "dout1"}
-CLOCK_TREE = re.compile(r"^(clk_|clkbuf_|eco_clock_repeater_)")
+CLOCK_TREE = re.compile(r"^(clk_|ring_clk_|clkbuf_|eco_clock_repeater_)")
 UNIT = re.compile(r"^(u_[A-Za-z0-9_]+|cov\d|weight\d|scratch)\.")
 GROUPS = [
     ("SRAM", "macro_power_mw"),

@@ -16,6 +16,8 @@ NETLIST = """module dfb (clk, a, y);
  sky130_fd_sc_hd__buf_2 place5 (.A(n2), .X(n3));
  sky130_fd_sc_hd__dfxtp_1 \\u_cov_est.s$_DFF_P_  (.CLK(clk_net), .D(n3), .Q(y));
  sky130_fd_sc_hd__clkbuf_16 clk_tap_1 (.A(clk), .X(clk_net));
+ sky130_fd_sc_hd__clkbuf_16 ring_clk_trunk (.A(ring_clk), .X(ring_net));
+ sky130_fd_sc_hd__dfxtp_1 \\u_cfg_xfer.r$_DFF_P_  (.CLK(ring_net), .D(a), .Q());
 endmodule
 """
 
@@ -28,6 +30,8 @@ ROWS = [
     ("place5", "sky130_fd_sc_hd__buf_2", 4e-3),
     ("u_cov_est.s$_DFF_P_", "sky130_fd_sc_hd__dfxtp_1", 8e-3),
     ("clk_tap_1", "sky130_fd_sc_hd__clkbuf_16", 16e-3),
+    ("ring_clk_trunk", "sky130_fd_sc_hd__clkbuf_16", 32e-3),
+    ("u_cfg_xfer.r$_DFF_P_", "sky130_fd_sc_hd__dfxtp_1", 0.0),
     ("TAP_1", "sky130_fd_sc_hd__tapvpwrvgnd_1", 0.0),
     ("cov0.u_macro", "sky130_sram_2kbyte_1rw1r_32x512_8", 1.0),
 ]
@@ -55,7 +59,8 @@ def test_units_through_nearest_register(tmp_path):
     assert rows["clock network"][0].strip() == "2.0"
     assert [field.strip() for field in rows["u_solver"]] == ["3", "7.00"]
     assert [field.strip() for field in rows["u_cov_est"]] == ["1", "8.00"]
-    assert [field.strip() for field in rows["clock tree"]] == ["1", "16.00"]
+    # ring_clk's trunk driver is a clock tree cell, not its register's unit
+    assert [field.strip() for field in rows["clock tree"]] == ["2", "48.00"]
     assert "cov0" not in rows
 
 

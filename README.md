@@ -16,8 +16,19 @@ PASS dfb: 28 passed`; runs/route_16.rst). It is release 1.0's flow
 (c106070, tag v1.0, route-12) with the clock nets that the flow makes
 named apart from their drivers, so that the flow times every clock net
 with its wire (no STA-1652 warning in any stage). Its figures are
-route-12's within 4 ps of clock and half a picosecond of slack. The
-flow on main is 1.1's; later commits add only records.
+route-12's within 4 ps of clock and half a picosecond of slack.
+
+The flow on main is 20b32bc's, which recovers area and power around 1.1's
+clock tree (runs/route_18.rst): Booth multipliers and Kogge-Stone adders
+mapped for area with only the floating-point unit mapped for delay, setup
+repair at placement, antenna diodes only after detailed routing, and
+margins set from route-16's measured growth. Its release run, route-18,
+has not reached sign-off. The first launch was cut off in its ECO stage
+when the machine shut down. The second read -0.841 ns of setup (TNS
+-1.852 ns) on the route stage's extraction, and was stopped after 5
+hours in its first ECO round, whose antenna reroute stood at one
+violation up to its 43rd iteration (runs/route_18.rst). Release 1.1 stays the release, and the figures below
+are route-16's unless a line names route-18.
 
 The block is still **not signed off** against the statement of work
 (sections 5 and 7), which also asks that the project's own checks pass.
@@ -78,16 +89,32 @@ scripts/trunk_rule.tcl (doc/trunk_rule.rst).
 ## Size
 
 The statement of work estimated about 37,000 placed cells. The RTL at
-two lanes maps to 35,692 cells when Yosys maps it for area (`make
-synth-area`), near that estimate. The synthesis stage maps for delay at
-the graded period (flow/synth.tcl), which gives 56,818 cells, 8,083 of
-them buffers and inverters against the area mapping's 924. The
-area-mapped netlist has not been placed or timed. The placed design
-holds 79,536 cells as sign-off counts them (taps and fill left out):
-64,022 synthesized cells and resizer buffers, 7,843 antenna diodes,
-6,488 clock tree cells (gate clones, taps, pads and drivers), 1,134
-hold cells and 49 tie cells (route-16). Nothing was padded or cut to
-meet the estimate. Four lanes are synthesized only (71,326 cells, `make
+two lanes maps to 35,701 cells when Yosys maps it flat for area (`make
+synth-area`), near that estimate, but the synthesis stage's netlist
+mapped so (35,693 cells) missed setup by 22 ns at placement
+(runs/route_18.rst, synth-a). The synthesis stage builds
+Booth multipliers and Kogge-Stone adders, maps the solver's
+floating-point unit for delay at the graded period and the rest for area
+(flow/synth.tcl), and gives 42,627 cells, 2,677 of them buffers and
+inverters. Release 1.1's synthesis mapped every path for delay and gave
+56,818 cells, 8,083 of them buffers and inverters. Placement then
+repairs setup on placed wires, so only the paths that need it are sized
+up and buffered.
+
+Route-18's routed database, before the ECO stage, holds 60,467 placed
+cells by scripts/cell_classes.tcl (taps, fill and macros left out):
+42,273 synthesized, 9,877 placement and repair buffers and other flow
+cells, 2,898 antenna diodes, 4,151 clock tree cells, 1,219 hold cells and
+49 tie cells. The ECO stage adds to these, and route-18 has no sign-off
+count.
+
+Release 1.1's placed design holds 79,536 cells as sign-off counts them
+(taps and fill left out): 64,022 synthesized cells and resizer buffers,
+7,843 antenna diodes, 6,488 clock tree cells (gate clones, taps, pads
+and drivers), 1,134 hold cells and 49 tie cells (route-16). Nothing was
+padded or cut to meet the estimate.
+
+Four lanes are synthesized only (53,336 cells at 20b32bc, `make
 synth-lanes4`): no four-lane layout and no top-level bench run of four
 lanes exists.
 
@@ -129,7 +156,11 @@ Closed:
 - Flow from synthesis to GDS, each stage a script with its database:
   scan stitching, designed clock tree, global route with repair, detailed
   route with antenna rounds, fill and GDS, the ECO stage and hand-off
-  views. Every stage after the clock tree times on the kit's via
+  views. Since 20b32bc synthesis maps for area with Booth multipliers and
+  Kogge-Stone adders and maps only the floating-point unit for delay,
+  placement repairs setup, global routing inserts antenna jumpers only
+  and the route stage's rounds add diodes at a 10% margin, and global
+  route puts a delay cell wherever hold repair stops (RSZ-0064). Every stage after the clock tree times on the kit's via
   resistances, and the routed stages on the kit's extraction rules for
   each corner, which read sign-off's slack to the picosecond.
 - The ECO stage, three rounds on the filled database: repeaters on the
@@ -147,7 +178,11 @@ Closed:
   without), runs antenna repair with `-allow_congestion` (DRT-0352
   without), leaves a net alone where the resizer stops on a held load
   (RSZ-3006), and routes again a net whose pin has no access point
-  (DRT-1231). Each of these ran on route-7 or route-8.
+  (DRT-1231). Each of these ran on route-7 or route-8. Since 20b32bc the
+  stage runs up to two further rounds while its last round's own
+  extraction reads negative setup or hold (flow/eco_extra.sh); the
+  script was seen to stop on a summary it could not read and to start a
+  further round on a negative one, with a stand-in for OpenROAD.
 - The clock tree stage gives the trunk rule only to nets traced from the
   clock ports (since 6f13bea; route-7 gave it to 191 data nets too), and
   the ECO stage's balance gives it to the nets its pads make trunk nets
@@ -219,6 +254,29 @@ Closed:
   ruled nets differ, since every ECO round routes the trunk nets again)
   and on route-16's routed and final databases (2,601 differ), and
   passed on a database against itself. The flow does not call it.
+- scripts/power_units.py splits sign-off's workload power by unit: each
+  standard cell's power from sign-off's per-instance table goes to the
+  unit in its name, or to the unit of the nearest named register or
+  macro in the netlist, and the clock tree's cells form a row of their
+  own. Its tests (tests/scripts) include tables that it must refuse.
+  Since route-18 it counts the ring_clk trunk driver (ring_clk_trunk)
+  with the clock tree, which its first form gave to the nearest
+  register's unit; its test now holds that cell and failed on the first
+  form.
+- scripts/cell_classes.tcl counts a database's placed cells and their
+  area by class (synthesized, placement and repair buffers and other
+  flow cells, antenna diodes, clock tree, hold, tie), by instance name,
+  and checks the clock tree class against a trace from the clock ports.
+  It stops on a cell that no class takes: on route-18's routed database
+  it first stopped on ring_clk_trunk, which its rules then took in.
+- scripts/cross_hold.tcl times the worst shift-mode hold between and
+  within the clock domains at the fast corner, one corner loaded, for
+  the integration notes' clock table (whose figures are route-16's, from
+  an earlier script of the same steps that was not kept). It was run on route-18's
+  routed database and route-stage SPEF, and fails on a missing input
+  (seen with a SPEF that does not exist).
+- CI from a clean clone of 20b32bc: "6 passed, 0 failed" in 727 s at
+  THREADS=4, beside route-18's placement and clock tree stages.
 - The trunk-rule report (doc/trunk_rule.rst) gives route-16's share
   (78.90%) and route-12's by
   layer and part of the tree, and sorts the off-rule wire on met1 and
@@ -227,6 +285,51 @@ Closed:
 
 Open (the own checks' rows of signoff/pending, and what sign-off does not
 judge):
+
+- Release 1.2 (area and power recovery around 1.1's clock tree) is not
+  made. Route-18, the release run of 20b32bc, has not reached sign-off,
+  so its cells, area and workload power as sign-off counts them, its
+  timing per mode and corner, its clock figures and its views do not
+  exist, and the aim of at most 65,000 placed cells is unmeasured. Its
+  route-stage extraction read setup -0.841 ns (TNS -1.852 ns), hold
+  +0.009 ns, 149 pins over the slew limit and 9 over the capacitance
+  limit, where route-16's read -0.064 ns and +0.059 ns.
+- Antenna diodes after detailed routing (20b32bc) make each antenna
+  round a detailed route again. Route-18's route stage took 10,984 s
+  (route-16: 3,991 s), and its reroutes, and the first ECO round's, spent
+  15 to 21 minutes an iteration on under 100 shorts with one worker on
+  one tile; the ECO round's reroute then stood at one violation for 24
+  iterations. Diodes at global route on the nets that break the rule with
+  no margin, with jumpers, have not been tried.
+- Two launches of 20b32bc at eight threads (route-18's first, cut off in
+  its ECO stage when the machine shut down, and its second) gave the same
+  figures up to the clock tree stage and came apart at global route:
+  after repair -0.081 ns and -0.583 ns on one endpoint each, where the
+  trial synth-d read 0.000 ns (runs/route_18.rst). Global route and the
+  stages up to scan repeat exactly from one database, but the clock tree
+  stage's last placement step, optimize_mirroring, flips one to three cells
+  differently in each run from one database (four runs, the same
+  database before that step in the two that wrote it), which changes
+  every later stage. The flow therefore does not repeat exactly at a
+  fixed thread count. Leaving the step out of the clock tree stage has
+  not been tried. The endpoint left in the second launch is a
+  filter lane's weight register on the half-period read path from a
+  weight SRAM, through a mux4_2 that the area mapping chose.
+- A scan of route-16's final database found fanout-1 nets, such as
+  net14287 with 756 um of met3, for which `check_antennas` reports the
+  sink only on li1 and met1, so their met3 island may not be judged.
+  Sign-off uses the same checker. No second checker has been run on
+  them.
+- ABC's mapping depends on the order of its input. One leftover step
+  that changed no logic moved synth-d's netlist from 42,725 to 42,627
+  cells and its global-route hold from +0.051 ns to -0.113 ns at one
+  scan endpoint (runs/route_18.rst), so a change anywhere in synthesis
+  can move the result by tens of picoseconds.
+- The hold margins (0.1 ns at the clock tree stage and in the ECO
+  rounds) stay as they were. The ECO round's own extraction and
+  sign-off's agree endpoint by endpoint, so the ECO margin covers the
+  round's own placement and reroute, whose loss has been measured once
+  (0.064 ns on route-7).
 
 - clk skew 0.896 ns and clk insertion delay 3.869 ns (route-16, against
   0.6 and 3.5 ns; route-12 0.899 and 3.869 ns, route-10b 0.842 and
@@ -319,7 +422,7 @@ platform files at `$FLOW_HOME`.
 | `make early` | the early sign-off run on the placed database |
 | `make xcheck` | the four-state check of the control outputs after reset |
 | `make gds` | scan, clock tree, global and detailed routing, fill and GDS |
-| `make eco` | the ECO stage on the filled database: extraction, three rounds of repair and routing of the changes (clock repeaters, clock balance, then no clock edits) with an RC connectivity check each, fill and GDS (ECO_SPEF may name sign-off's slow parasitics) |
+| `make eco` | the ECO stage on the filled database: extraction, three rounds of repair and routing of the changes (clock repeaters, clock balance, then no clock edits) with an RC connectivity check each, up to two more while the last reads negative slack, fill and GDS (ECO_SPEF may name sign-off's slow parasitics) |
 | `make signoff` | GDS, ECO, the whole sign-off run and the own checks (skew and insertion, trunk rule, scan shift); SIGNOFF_FLAGS=--record renews runs/signoff.csv |
 | `make cases` | rewrites tests/cases from the model |
 
@@ -336,7 +439,7 @@ so runs repeat exactly.
 | tests/ | generated cases, the solver unit tests, the four-state check, tests of the project's scripts |
 | constraints/ | grade set-up script and the SDC by mode |
 | flow/ | Yosys and OpenROAD scripts, one a stage |
-| scripts/ | floorplan, skew, trunk-rule, scan-shift, SPEF and view checks, the pin table and the worst-path excerpt of a sign-off run, and the CI driver |
+| scripts/ | floorplan, skew, trunk-rule, scan-shift, SPEF and view checks, the pin table, the worst-path excerpt and the power by unit of a sign-off run, and the CI driver |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records, layout pictures and report excerpts |
