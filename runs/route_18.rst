@@ -250,7 +250,11 @@ its database also just before optimize_mirroring (the stage's last
 placement step), gave the same database at that point and different ones after
 it: the four runs of the stage differ from each other in the
 orientation of one to three cells (the register above and two
-repeaters beside each other), and nothing else.
+repeaters beside each other), and nothing else. Two runs of the stage with
+optimize_mirroring left out (a copy of the script, not committed) gave
+the same database as each other, the one from before that step, and
+the stage's report read hold +0.060 ns (+0.051 ns with the step). No
+later stage has been run on it.
 
 In the second launch the endpoint left after repair is
 u_filter_bank.g_lane[1].u_lane.u_cmul.w[8] (RSZ-0062), where repair took

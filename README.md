@@ -277,6 +277,9 @@ Closed:
   (seen with a SPEF that does not exist).
 - CI from a clean clone of 20b32bc: "6 passed, 0 failed" in 727 s at
   THREADS=4, beside route-18's placement and clock tree stages.
+- CI from a clean clone of 0964ef2 (20b32bc's flow with route-18's
+  record and the scripts above): "6 passed, 0 failed" in 724 s at
+  THREADS=4.
 - The trunk-rule report (doc/trunk_rule.rst) gives route-16's share
   (78.90%) and route-12's by
   layer and part of the tree, and sorts the off-rule wire on met1 and
@@ -311,10 +314,12 @@ judge):
   differently in each run from one database (four runs, the same
   database before that step in the two that wrote it), which changes
   every later stage. The flow therefore does not repeat exactly at a
-  fixed thread count. Leaving the step out of the clock tree stage has
-  not been tried. The endpoint left in the second launch is a
-  filter lane's weight register on the half-period read path from a
-  weight SRAM, through a mux4_2 that the area mapping chose.
+  fixed thread count. Without that step the stage gave one database
+  in two runs (hold +0.060 ns at the stage against +0.051 ns with it);
+  no later stage has been run on it, and the flow still has the step.
+  The endpoint left in the second launch is a filter lane's weight
+  register on the half-period read path from a weight SRAM, through a
+  mux4_2 that the area mapping chose.
 - A scan of route-16's final database found fanout-1 nets, such as
   net14287 with 756 um of met3, for which `check_antennas` reports the
   sink only on li1 and met1, so their met3 island may not be judged.
