@@ -98,8 +98,9 @@ proc grade::create_clock_ndr {{name clock_double}} {
 # SRAM SLOW-CORNER SCALE
 # The SRAMs have a typical view only, so their delays and checks at the slow
 # corner are scaled by the ratio of the kit's own cells between the two
-# corners, before OCV and aging. The ratio is the mean over a few gates of
-# their first rise and fall delay tables, read at 0.1 ns and 10 fF.
+# corners. Their delays then carry the 10% OCV of a typical-only instance and
+# the aging. The ratio is the mean over a few gates of their first rise and
+# fall delay tables, read at 0.1 ns and 10 fF.
 proc grade::interpolate {axis value} {
     set last [expr {[llength $axis] - 2}]
     for {set i 0} {$i < $last && [lindex $axis [expr {$i + 1}]] < $value} {incr i} {}
@@ -164,10 +165,11 @@ proc grade::apply {} {
 
     set sram_scale 1.0
     if {[grade::role] eq "slow"} {
-        # 5% OCV times the 8% end-of-life aging
+        # Cells: 5% OCV times the 8% end-of-life aging.
+        # SRAMs: the corner ratio times 10% OCV times the aging.
         set cell_late 1.134
         set sram_scale [grade::sram_slow_scale]
-        set sram_late [expr {$sram_scale * 1.05 * 1.08}]
+        set sram_late [expr {$sram_scale * 1.10 * 1.08}]
     } else {
         set cell_late 1.05
         set sram_late 1.10
@@ -177,7 +179,7 @@ proc grade::apply {} {
     set_timing_derate -net_delay -late 1.05
     set_timing_derate -net_delay -early 0.95
 
-    # SRAMs have a typical view only, so they carry 10% OCV
+    # SRAMs have a typical view only, so they carry 10% OCV at every corner
     set sram_cells {}
     foreach master $sram_masters {
         set cells [get_lib_cells -quiet */$master]
