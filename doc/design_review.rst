@@ -161,8 +161,8 @@ design as it stood.
        slow by 1.6 times between the corners.
      - serious
      - The set-up script measures the kit's slow-to-typical ratio (1.637)
-       and applies it to SRAM delays and checks before OCV and aging
-       (1.856 late).
+       and applies it to SRAM delays and checks; the delays carry 10% OCV
+       and the aging on top (1.637 x 1.10 x 1.08 = 1.945 late).
      - sign-off slack at the slow corner
    * - R15
      - A ring reset close to the core's capture of a configuration gives

@@ -419,11 +419,12 @@ early. The SRAMs have typical views only. At the slow corner their
 delays are first scaled by the kit's own slow-to-typical cell delay
 ratio, which the set-up script measures from the two Liberty files (the
 mean over inv_2, buf_2, nand2_2, nor2_2 and and2_2 of the rise and fall
-delays at 0.1 ns and 10 fF, 1.637), and then carry the 5% OCV and 8%
-aging, 1.637 x 1.05 x 1.08 = 1.856 late; their setup and hold checks
-carry the ratio too. A typical read of 3.0 ns is therefore budgeted at
-5.6 ns inside the half-cycle read. At the other corners the SRAMs carry
-10% OCV (1.10 late, 0.90 early). Nets carry 5% both ways. The fast
+delays at 0.1 ns and 10 fF, 1.637), and then carry the 10% OCV of an
+instance with a typical view only and the 8% aging, 1.637 x 1.10 x 1.08
+= 1.945 late and 0.90 early; their setup and hold checks carry the
+ratio. A typical read of 3.0 ns is therefore budgeted at 5.8 ns inside
+the half-cycle read. At the other corners the SRAMs carry 10% OCV (1.10
+late, 0.90 early). Nets carry 5% both ways. The fast
 corner is ff_n40C_1v95 with min RC, the typical tt_025C_1v80. Maximum
 transition is 1.0 ns on data and 0.5 ns on clock nets. Every clock net
 above the last buffer level is routed on met3 and met4 at double width
