@@ -196,8 +196,8 @@ register's value. Every other frame, valid or not, leaves one cycle later
 unchanged. While ring_rst_n is low, and for the two ring_clk cycles after
 it rises (the reset synchronizer), frames are dropped and ring_out_valid
 is low. Frames present at the first two rising ring_clk edges after
-ring_rst_n rises are dropped, and the frame at the third edge is served
-or forwarded.
+ring_rst_n rises are dropped, the frame at the third edge may be dropped
+too, and every frame from the fourth edge on is served or forwarded.
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +218,9 @@ or forwarded.
      - 0
      - write bit 0 to send the configuration set to the core, bit 1 to
        mark the set as carrying a clear of the core's sticky status bits
-       (sent with the next transfer); reads give bit 0 high while a
+       (sent with the next commit); reads give bit 0 high while a
        transfer is waiting or in flight, which includes the transfer of
-       the defaults after a ring reset
+       the defaults after a ring reset, and bit 1 reads 0
    * - 0x02
      - CELLS
      - R/W
@@ -256,7 +256,8 @@ or forwarded.
      - R
      - 0
      - bits 15:0: largest solver time of one region, in clk cycles,
-       since a core reset or a status clear
+       since a core reset or a status clear. While a region's weights
+       are written it can read that region's time so far.
    * - 0x11
      - CPI_COUNT
      - R
@@ -295,7 +296,9 @@ Other addresses read 0 and ignore writes. Unused bits read 0.
      - the core has loaded its reset weights and holds a configuration
    * - 7
      - solving
-     - the solver is working on a bank, or on the reset-time weight load
+     - the solver is working on a bank, or on the reset-time weight
+       load; it can read 0 for one cycle between the loads of the two
+       sets
 
 Sticky bits are cleared by a core reset and by a set that carries the
 clear; the clear acts when the set reaches the core, and an event in that
@@ -320,16 +323,17 @@ Resets
      - 8 ring_clk cycles (400 ns)
      - clears the core: counters, pipelines, queue, solver, trained
        flags and status. The core then writes the DFT weights into both
-       sets and requests the configuration, which it applies on arrival
-       (STATUS.applied stays clear). The configuration sent is the set
-       as of the last commit; ring writes made since then stay pending
-       until the next commit. stream_ready rises when both are
-       done, at the 1,593rd rising clk edge after rst_n rises, provided
-       the configuration has arrived by then (it has unless ring_rst_n
-       is held low for most of that time), and beats are discarded
-       until the first sof. The exact count lets a tester or the
-       corner-turn controller schedule the first CPI after a reset. The ring
-       station and its registers keep running.
+       sets and requests the configuration. The first set that reaches
+       the core after the reset, this answer or a commit, is applied on
+       arrival (STATUS.applied stays clear). The configuration sent is
+       the set as of the last commit; ring writes made since then stay
+       pending until the next commit. stream_ready rises when both are
+       done, at the 1,593rd or 1,594th rising clk edge after rst_n
+       rises, provided the configuration has arrived by then (it has
+       unless ring_rst_n is held low for most of that time), and beats
+       are discarded until the first sof. The count lets a tester or the
+       corner-turn controller schedule the first CPI after a reset. The
+       ring station and its registers keep running.
    * - ring_rst_n
      - 8 ring_clk cycles (400 ns)
      - returns the ring registers to their reset values and commits
@@ -353,8 +357,8 @@ Requests that meet
    * - two sets reach the core before a CPI start
      - the later one is applied
    * - a set reaches the core while a sof beat waits
-     - applied at that sof if it has arrived when the sof is accepted,
-       else at the next
+     - applied at that sof if it has arrived when the sof beat leaves
+       the input buffer, else at the next
    * - sof beat while the solver runs or training updates are queued
      - the sof beat, and at most two beats behind it, are taken into the
        input buffer; stream_ready then stays low until both finish, and

@@ -213,7 +213,9 @@ one step the operations run in the order written.
 A region whose trained flag is clear in that bank (no training cell in
 the closed CPI) is not solved. It gets the unit-gain DFT weights below,
 and so does a region whose check fails. A failed check also sets the
-sticky status bit ``solve_fail``.
+sticky status bit ``solve_fail``. Every check of a region is resolved
+before its first weight is converted, so a region whose check fails sets
+no ``weight_sat``.
 
 .. code-block:: text
 
@@ -223,6 +225,8 @@ sticky status bit ``solve_fail``.
    mean = fma(sum, 0.125, +0)
    load = fma(LOAD_FACTOR, mean, LOAD_FLOOR)
    for i in 0..7:   A[i][i].re = fma(A[i][i].re, 1.0, load)
+   # LOAD_FACTOR and LOAD_FLOOR are those of the set applied at the CPI
+   # start at which the solve begins.
 
    # Cholesky factorization
    for j in 0..7:
@@ -303,9 +307,10 @@ train their region.
   flight at a sof is dropped with no filter outputs and no training, and
   the sticky status bit ``sof_drop`` is set.
 * After a core reset, beats are accepted and discarded until the first
-  sof.
+  sof, and they set no ``sof_drop``.
 * Cells beyond 2N in one CPI are accepted and discarded, and the sticky
-  bit ``overrun`` is set.
+  bit ``overrun`` is set. ``overrun`` is set by the first beat past 2N,
+  and a sof that cuts a cell past 2N sets no ``sof_drop``.
 * A sof beat waits at the head of the input buffer until the solver has
   finished its bank, the estimator has written every complete training
   cell of the closing CPI and the lanes have finished their weight reads.
