@@ -39,6 +39,14 @@ Counting
 Measured share
 --------------
 
+Route-20, the ECO stage's database of 374fc9e's sign-off run with the
+10% SRAM derate (runs/route_20.rst), read 75.62% of 128,276 um on 2,346
+trunk nets, every one of them under the rule, with 14,043 pin drops
+(20,938 um) left out; 578 nets carry some wire off the rule. Its tables
+by part of the tree and by kind are in runs/route_20/trunk_rule.txt.
+The first ECO round's nine clock repeaters on rib nets were routed
+mostly on met1 and met2, as on route-19 (runs/route_19.rst).
+
 Route-16, the ECO stage's database of the release run of 1.1
 (runs/route_16.rst), read 78.90% of 140,804 um on 3,522 trunk nets,
 every one of them under the rule, with 18,559 pin drops (27,817 um)

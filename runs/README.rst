@@ -372,6 +372,26 @@ may hold them.
      - 0
      - 65,768
      - 0.656
+   * - route-20
+     - 374fc9e from a clean clone, eight threads (beside route-20b)
+     - main's flow with the SRAMs' slow-corner grade at 10% OCV on top of the corner ratio (1.945 late); SIGNOFF PASS (28 passed); own checks clk skew 1.060 ns, insertion 3.876 ns, trunk share 75.62%; scan shift passed; the run of record for that grade
+     - +0.007
+     - 0.000
+     - +0.091 (fast corner, both modes)
+     - 0 (global route)
+     - 0
+     - 66,001
+     - 0.655
+   * - route-20b
+     - cec07dc (branch rel11-ocv, release 1.1's flow with the same grade) from a clean clone, eight threads (beside route-20)
+     - every slack met, SIGNOFF FAIL on taps (17 cells over 15 um from a tap after the ECO stage's second round moved three taps)
+     - +0.087
+     - 0.000
+     - +0.098 (fast corner)
+     - 0 (global route)
+     - 0
+     - 
+     - 
 
 Records:
 
@@ -431,3 +451,7 @@ Records:
   antenna diodes at global route, the margin study behind them, the
   before-and-after tables against route-16, and why the clock figures
   kept route-19 from release.
+* route_20.rst: route-20 and route-20b, the runs with the SRAMs'
+  slow-corner grade at 10% OCV on top of the corner ratio, route-20's
+  sign-off against route-16's, and the taps that the ECO stage moved in
+  route-20b.

@@ -7,90 +7,86 @@ covariance from every fourth cell, and solves new MVDR weights in FP32
 between CPIs. It is one flat sky130hd block with nine SRAM macros,
 closed at 75 MHz at an end-of-life timing grade.
 
-![layout after the ECO stage](runs/route_16/dfb_eco.png)
+![layout after the ECO stage](runs/route_20/dfb_eco.png)
 
-Release 1.1 is commit f3d4759 (tag v1.1). Its release run, route-16,
-was `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone
-of f3d4759 with an empty build folder, and sign-off passed (`SIGNOFF
-PASS dfb: 28 passed`; runs/route_16.rst). It is release 1.0's flow
-(c106070, tag v1.0, route-12) with the clock nets that the flow makes
-named apart from their drivers, so that the flow times every clock net
-with its wire (no STA-1652 warning in any stage). Its figures are
-route-12's within 4 ps of clock and half a picosecond of slack.
+The grade gives the SRAMs, which have a typical view only, the 10% OCV
+of any typical-only instance at every corner; at the slow corner on top
+of the kit's slow-to-typical ratio and the aging, 1.637 x 1.10 x 1.08 =
+1.945 late (constraints/grade.tcl, since 374fc9e). Before 374fc9e that
+derate carried 5% OCV (1.856).
 
-The flow on main (b59d8ac and later) recovers area and power around
-1.1's clock tree (runs/route_18.rst, runs/route_19.rst): Booth
-multipliers and Kogge-Stone adders mapped for area with only the
-floating-point unit mapped for delay, setup repair at placement,
-antenna jumpers and diodes at global route with route-16's 30% margin,
-margins set from route-16's measured growth, and a clock tree stage
-that repeats exactly. Its release run, route-19 (b59d8ac), passed
-sign-off (`SIGNOFF PASS dfb: 28 passed`) with 66,148 placed cells
-against 79,536, 656,242 um2 of cell area against 686,401 and 153.3 mW
-against 159.3 mW, and every slack at or above zero. Its clk skew
-(1.188 ns), insertion delay (4.033 ns) and trunk share (75.94%) are
-worse than route-16's, since the first ECO round's nine clock repeaters
-were routed mostly on met1 and met2, so it is not a release. Route-19b
-(80c3e59, a 10% antenna margin at global route) also passed sign-off
-(65,768 cells, 154.1 mW), with clk insertion 3.947 ns, skew 1.080 ns and
-trunk share 76.55%, and is not a release either. Release
-1.1 stays the release, and the figures below are route-16's unless a
-line names route-19.
+Route-20, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
+clone of 374fc9e with an empty build folder, passed sign-off with that
+grade (`SIGNOFF PASS dfb: 28 passed`; runs/route_20.rst). It is the flow
+on main (route-19's: Booth multipliers and Kogge-Stone adders mapped for
+area with only the floating-point unit mapped for delay, setup repair at
+placement, antenna jumpers and diodes at global route, and release 1.1's
+clock tree design). Every figure below, runs/signoff.csv and the
+hand-off views come from route-20 unless a line names another run.
+Route-20 has no tag.
+
+Release 1.1 (f3d4759, tag v1.1, route-16) and release 1.0 (c106070, tag
+v1.0, route-12) were signed off with the 5% SRAM derate at the slow
+corner. Release 1.1's routed database was not kept, so its layout has
+not been timed with the 10% derate. Its flow with the 10% derate
+(route-20b, cec07dc on branch rel11-ocv) met every slack but failed
+sign-off's tap check, because its ECO stage moved three tap cells
+(below, under Open).
 
 The block is still **not signed off** against the statement of work
 (sections 5 and 7), which also asks that the project's own checks pass.
-They miss three targets on route-16, as on every routed database before
+They miss three targets on route-20, as on every routed database before
 it:
 
-- clk skew 0.896 ns against 0.6 ns, and clk insertion delay 3.869 ns
-  against 3.5 ns (ring_clk meets both, 0.479 ns and 2.712 ns);
-- the share of clock trunk wire under the double-width rule, 78.90%
+- clk skew 1.060 ns against 0.6 ns, and clk insertion delay 3.876 ns
+  against 3.5 ns (ring_clk meets both, 0.469 ns and 2.491 ns);
+- the share of clock trunk wire under the double-width rule, 75.62%
   against 100%.
 
-Three clock tree designs have run to a routed verdict (route-8, route-9,
-route-10), and each missed skew and insertion by about the same. A
-fourth, split once at the band centre, was stopped at the clock tree
-stage (clk 0.825 ns and 3.877 ns on placement parasitics,
-runs/tree_4.rst): the plan's clock tree budget (section Clock tree
-budget) finds that the grade's derates on five cell stages below any
-split take 0.35 to 0.44 ns of the 0.6 ns, and we see no tree that meets
-both limits with margin. Clean runs of the release tree with fixes for
-causes the records name came out worse (route-13 and route-14,
-runs/route_13.rst) or, where they changed only the flow's own timing,
-the same (route-16). The misses stay in signoff/pending with what
-limits them (below, under Open), so `make signoff` exits non-zero. The
-scan shift simulation, the third own check, passes.
+Route-16 read 0.896 ns, 3.869 ns and 78.90%. Route-20's latest sinks
+sit behind a clock repeater that the ECO stage's first round put on a
+rib net and that the router laid mostly on met1 and met2, as on route-19
+(runs/route_19.rst). Three clock tree designs have run to a routed
+verdict (route-8, route-9, route-10), and each missed skew and insertion
+by about the same. A fourth, split once at the band centre, was stopped
+at the clock tree stage (clk 0.825 ns and 3.877 ns on placement
+parasitics, runs/tree_4.rst): the plan's clock tree budget (section
+Clock tree budget) finds that the grade's derates on five cell stages
+below any split take 0.35 to 0.44 ns of the 0.6 ns, and we see no tree
+that meets both limits with margin. The misses stay in signoff/pending
+with what limits them (below, under Open), so `make signoff` exits
+non-zero. The scan shift simulation, the third own check, passes.
 
 ## Targets
 
-Figures from route-16 (runs/route_16.rst), the release run of 1.1;
-bench figures are from the workload run of its sign-off run. Route-12,
-the release run of 1.0, is given where it differs.
+Figures from route-20 (runs/route_20.rst); bench figures are from the
+workload run of its sign-off run. Route-16, release 1.1's run with the
+5% SRAM derate, is given where it differs.
 
 | target (statement of work, section 5) | limit | measured | run |
 |---|---|---|---|
-| setup slack, func, slow corner | >= 0 ns | +0.085 ns (+0.0848; route-12 +0.0852 ns) | route-16 |
-| hold slack, func and shift, every corner | >= 0 ns | +0.095 ns at the fast corner (+0.0945; route-12 +0.0947 ns), the worst of both modes and all corners; reset removal met | route-16 |
-| setup slack, shift | >= 0 ns | +12.886 ns | route-16 |
-| clock skew | <= 0.6 ns | clk 0.896 ns (missed; route-12 0.899 ns), ring_clk 0.479 ns | route-16 |
-| insertion delay | <= 3.5 ns | clk 3.869 ns (missed; route-12 the same), ring_clk 2.712 ns | route-16 |
-| transition, data | 1.0 ns | no pin over | route-16 |
-| capacitance | Liberty | no pin over | route-16 |
-| transition, clock | 0.5 ns; sign-off 150 ps at typical | 127.9 ps at typical at most, no pin over | route-16 |
-| clock trunks under the double-width rule | 100% | 78.90% of the trunk length (missed; route-12 78.89%) | route-16 |
-| antenna | no violation | none | route-16 |
-| cycles per range cell | <= 32 | 32 | route-16 bench |
-| latency, last beat to last output | <= 48 cycles | 26 | route-16 bench |
-| solve cycles per region | <= 6,144 | 3,621 | route-16 bench |
-| utilization | 46% | 48.4% routed | route-16 |
-| die area | the frozen outline, 6.7688 mm2 | 3283.02 x 2061.76 um, met | route-16 |
-| static IR drop per rail | <= 3% | 0.51% | route-16 |
-| DRC and LVS | clean | no DRC error, LVS clean | route-16 |
+| setup slack, func, slow corner | >= 0 ns | +0.007 ns (+0.0072; route-16 +0.085 ns) | route-20 |
+| hold slack, func and shift, every corner | >= 0 ns | +0.091 ns at the fast corner (+0.0915; route-16 +0.095 ns), the worst of both modes and all corners; reset removal met | route-20 |
+| setup slack, shift | >= 0 ns | +13.391 ns (route-16 +12.886 ns) | route-20 |
+| clock skew | <= 0.6 ns | clk 1.060 ns (missed; route-16 0.896 ns), ring_clk 0.469 ns | route-20 |
+| insertion delay | <= 3.5 ns | clk 3.876 ns (missed; route-16 3.869 ns), ring_clk 2.491 ns | route-20 |
+| transition, data | 1.0 ns | no pin over | route-20 |
+| capacitance | Liberty | no pin over | route-20 |
+| transition, clock | 0.5 ns; sign-off 150 ps at typical | 128.9 ps at typical at most, no pin over | route-20 |
+| clock trunks under the double-width rule | 100% | 75.62% of the trunk length (missed; route-16 78.90%) | route-20 |
+| antenna | no violation | none | route-20 |
+| cycles per range cell | <= 32 | 32 | route-20 bench |
+| latency, last beat to last output | <= 48 cycles | 26 | route-20 bench |
+| solve cycles per region | <= 6,144 | 3,621 | route-20 bench |
+| utilization | 46% | 47.9% routed | route-20 |
+| die area | the frozen outline, 6.7688 mm2 | 3283.02 x 2061.76 um, met | route-20 |
+| static IR drop per rail | <= 3% | 0.49% | route-20 |
+| DRC and LVS | clean | no DRC error, LVS clean | route-20 |
 
 Skew is that of scripts/clock_skew.tcl over pairs of register, latch
 and macro clock pins joined by a data path, on sign-off's slow-corner
-parasitics; the worst gate-enable pair is reported beside it (clk 1.093
-ns at 5.405 ns of gating slack). The trunk share is that of
+parasitics; the worst gate-enable pair is reported beside it (clk 1.222
+ns at 5.102 ns of gating slack). The trunk share is that of
 scripts/trunk_rule.tcl (doc/trunk_rule.rst).
 
 ## Size
@@ -108,14 +104,15 @@ inverters. Release 1.1's synthesis mapped every path for delay and gave
 repairs setup on placed wires, so only the paths that need it are sized
 up and buffered.
 
-Route-19's placed design (b59d8ac, not a release; runs/route_19.rst)
-holds 66,148 cells as sign-off counts them, and by
-scripts/cell_classes.tcl: 42,273 synthesized, 9,957 placement and repair
-buffers and other flow cells, 7,516 antenna diodes, 5,026 clock tree
-cells, 1,327 hold cells and 49 tie cells; 0.656 mm2 of cell area and
-153.3 mW on the workload (30.2 mW in the clock network).
+Route-20's placed design (374fc9e; runs/route_20.rst) holds 66,001
+cells as sign-off counts them (taps and fill left out), and by
+scripts/cell_classes.tcl: 42,273 synthesized, 9,945 placement and repair
+buffers and other flow cells, 7,696 antenna diodes, 4,758 clock tree
+cells, 1,280 hold cells and 49 tie cells; 0.655 mm2 of cell area and
+152.4 mW on the workload (29.3 mW in the clock network). Route-19
+(b59d8ac, the same flow with the 5% SRAM derate) held 66,148 cells.
 
-Release 1.1's placed design holds 79,536 cells as sign-off counts them
+Release 1.1's placed design held 79,536 cells as sign-off counts them
 (taps and fill left out): 64,022 synthesized cells and resizer buffers,
 7,843 antenna diodes, 6,488 clock tree cells (gate clones, taps, pads
 and drivers), 1,134 hold cells and 49 tie cells (route-16). Nothing was
@@ -125,10 +122,10 @@ Four lanes are synthesized only (53,336 cells at 20b32bc, `make
 synth-lanes4`): no four-lane layout and no top-level bench run of four
 lanes exists.
 
-Standard-cell area 0.686 mm2, 4.17 m of wire and 569,740 vias. Power on
-the workload 159 mW, 108 mW of it in the SRAMs and 37 mW in the clock
-network (route-16). Route-19: 0.656 mm2, 3.79 m of wire and 499,833
-vias, 153 mW.
+Standard-cell area 0.655 mm2, 3.78 m of wire and 499,693 vias. Power on
+the workload 152 mW, 108 mW of it in the SRAMs and 29 mW in the clock
+network (route-20). Route-16: 0.686 mm2, 4.17 m of wire and 569,740
+vias, 159 mW.
 
 ## RTL freeze
 
@@ -144,8 +141,8 @@ routed run, still sized its core from the synthesized area; the frozen
 RTL synthesizes 236 cells more, so it came out 0.46 um wider and missed
 the goal. Since 2197d70 the floorplan keeps the frozen outline (the
 frozen RTL's predicted utilization in it is 46.0%). Every run since
-route-7 kept it and met the goal at sign-off; route-16 has 0.686 mm2 of
-standard cells at 48.4%. From the freeze on, CI runs coverage with the
+route-7 kept it and met the goal at sign-off; route-20 has 0.655 mm2 of
+standard cells at 47.9% (route-16: 0.686 mm2 at 48.4%). From the freeze on, CI runs coverage with the
 other function checks.
 
 ## What is closed and what is open
@@ -197,17 +194,21 @@ Closed:
   clock ports (since 6f13bea; route-7 gave it to 191 data nets too), and
   the ECO stage's balance gives it to the nets its pads make trunk nets
   (route-10: every trunk net under the rule).
-- Route-16, the release run of f3d4759 (release 1.1), passes every
-  sign-off check: setup, hold and reset removal in both modes at every
-  corner, data and clock slew, capacitance, the die-area goal,
-  equivalence, RTL match, structure, crossings, placement, grid,
-  routing, antenna, power, IR drop, DRC and LVS; the scan shift
-  simulation passes on the ECO stage's netlist. The lock check does not
-  apply in a clone without the locked limits beside it, and the
-  committed limits compare equal to the lock in the working checkout
-  (`signoff run --only lock`, PASS). Route-9 (a clean run of b46123e),
-  route-10b and route-12 (the release run of 1.0) passed sign-off
-  before it.
+- The grade gives the SRAMs 10% OCV at the slow corner on top of the
+  corner ratio and the aging (374fc9e): route-20's sign-off applied
+  `set_timing_derate -cell_delay -late 1.944540` to both SRAMs at the
+  slow corner (its effective SDC), and every flow stage and own check
+  takes the derate from the same script.
+- Route-20, the run of 374fc9e, passes every sign-off check: setup, hold
+  and reset removal in both modes at every corner, data and clock slew,
+  capacitance, the die-area goal, equivalence, RTL match, structure,
+  crossings, placement, grid, routing, antenna, power, IR drop, DRC and
+  LVS; the scan shift simulation passes on the ECO stage's netlist. The
+  lock check does not apply in a clone without the locked limits beside
+  it, and the committed limits compare equal to the lock in the working
+  checkout (`signoff run --only lock`, PASS). Route-9 (a clean run of
+  b46123e), route-10b, route-12 (release 1.0), route-16 (release 1.1)
+  and route-19 passed sign-off before it with the 5% SRAM derate.
 - The clock nets that the clock tree stage and the ECO stage's balance
   make are named apart from their drivers (`_net`, since f3d4759), so
   the SPEF that the flow reads back keeps their wire (STA-1652).
@@ -221,8 +222,8 @@ Closed:
   Route-11, the clean run of f992efe, stopped there, and route-11b's
   retry in the same session left the path 0.011 ns short
   (runs/route_11.rst). Route-12's and route-16's last rounds ran again once, at net16424.
-- ring_clk meets the skew and insertion limits (route-16: 0.479 ns and
-  2.712 ns).
+- ring_clk meets the skew and insertion limits (route-20: 0.469 ns and
+  2.491 ns).
 - The ECO stage's session gives each corner a mode of its own and reads
   the parasitics ahead of the constraints: on route-10 its last round
   read hold +0.099 ns where sign-off read +0.095 ns.
@@ -233,14 +234,14 @@ Closed:
 - The stage sessions share their set-up lines in flow/setup.tcl; the
   clock tree, corners, views and scan stages gave the same outputs before
   and after on route-9's databases at 8 threads.
-- Hand-off views from route-16 by `make views`: a Liberty model and a
+- Hand-off views from route-20 by `make views`: a Liberty model and a
   SPEF at each corner (each corner in a session of its own), the LEF
   abstract, the SDC of both modes, the GDS and the netlist with and
   without supply pins. Read back by `make views-check`: the LEF matches
-  the die and its 214 pins, both netlists match the layout's 79,545
+  the die and its 214 pins, both netlists match the layout's 66,010
   instances, every driven net of each SPEF is annotated, and
-  filt_valid's arc in each model is within 0.2 ps of the block timed the
-  same way (runs/route_16.rst). The models carry no grade derates, which
+  filt_valid's arc in each model is within 0.1 ps of the block timed the
+  same way (runs/route_20.rst). The models carry no grade derates, which
   a parent applies (doc/integration.rst). Sign-off does not judge the
   views.
 - CI (`.ci/run`) from a clean clone of c106070: "6 passed, 0 failed" in
@@ -281,10 +282,10 @@ Closed:
   it first stopped on ring_clk_trunk, which its rules then took in.
 - scripts/cross_hold.tcl times the worst shift-mode hold between and
   within the clock domains at the fast corner, one corner loaded, for
-  the integration notes' clock table (whose figures are route-16's, from
-  an earlier script of the same steps that was not kept). It was run on route-18's
-  routed database and route-stage SPEF, and fails on a missing input
-  (seen with a SPEF that does not exist).
+  the integration notes' clock table (route-20's figures). It was run on
+  route-18's routed database and route-stage SPEF and on route-20's
+  signed-off database, and fails on a missing input (seen with a SPEF
+  that does not exist).
 - CI from a clean clone of 20b32bc: "6 passed, 0 failed" in 727 s at
   THREADS=4, beside route-18's placement and clock tree stages.
 - CI from a clean clone of 0964ef2 (20b32bc's flow with route-18's
@@ -293,14 +294,28 @@ Closed:
 - CI from a clean clone of a1079b3 (b59d8ac's flow with route-19's
   record): "6 passed, 0 failed" in 807 s at THREADS=4, beside
   route-19b's ECO stage at eight threads.
-- The trunk-rule report (doc/trunk_rule.rst) gives route-16's share
-  (78.90%) and route-12's by
+- The trunk-rule report (doc/trunk_rule.rst) gives route-20's share
+  (75.62%), route-16's (78.90%) and route-12's by
   layer and part of the tree, and sorts the off-rule wire on met1 and
   met2 into pin stubs, detours and runs: 61% of it is pin stubs of 5 to
   20 um and 26% runs over 20 um.
 
 Open (the own checks' rows of signoff/pending, and what sign-off does not
 judge):
+
+- The ECO stage can move tap cells. Each round locks the cells that it
+  does not change around its detailed placement and then sets every
+  locked cell but the macros back to PLACED, the taps (LOCKED until
+  then) included; the antenna repair after the round's detailed routing
+  legalizes its diodes over all cells, and on route-20b it moved three
+  taps off their rows in the second round, leaving 17 cells over 15 um
+  from a tap (sign-off's placement check failed). Route-20's second
+  round moved one tap, with no cell over the limit. Not fixed.
+- Release 1.1's layout (route-16) has not been timed with the 10% SRAM
+  derate, since its routed database was not kept; its flow with that
+  derate (route-20b) met every slack (setup +0.087 ns, hold +0.098 ns)
+  but failed on taps as above. Route-20, which passed, has no release
+  tag, and its clk skew and trunk share are worse than route-16's.
 
 - Release 1.2 (area and power recovery around 1.1's clock tree) is not
   made. Route-19 (b59d8ac) passed sign-off with fewer cells, less area
@@ -344,9 +359,9 @@ judge):
   round's own placement and reroute, whose loss has been measured once
   (0.064 ns on route-7).
 
-- clk skew 0.896 ns and clk insertion delay 3.869 ns (route-16, against
-  0.6 and 3.5 ns; route-12 0.899 and 3.869 ns, route-10b 0.842 and
-  3.848 ns). Three clock tree designs have run to a routed verdict:
+- clk skew 1.060 ns and clk insertion delay 3.876 ns (route-20, against
+  0.6 and 3.5 ns; route-16 0.896 and 3.869 ns, route-12 0.899 and 3.869
+  ns, route-10b 0.842 and 3.848 ns). Three clock tree designs have run to a routed verdict:
   pads set on placement parasitics (route-8, 1.416 and 3.906 ns), the
   same with a balance on the extracted arrivals in the ECO stage
   (route-9, 0.852 and 3.806 ns), and rib repeaters at the clock tree
@@ -362,8 +377,8 @@ judge):
   drivers spread along the spine left a later tail behind rib 5
   (1.243 and 4.034 ns), and timing every clock net with its wire
   (route-16) left the tree as it was.
-- The trunk rule share, 78.90% on route-16 (78.89% on route-12, 79.06%
-  on route-10b) against 100%. Of the wire off the rule on route-12, 61%
+- The trunk rule share, 75.62% on route-20 (78.90% on route-16, 78.89%
+  on route-12, 79.06% on route-10b) against 100%. Of the wire off the rule on route-12, 61%
   is pin stubs:
   the taps' nets drop on met2 to each pad's input inside the pin's
   global-route cell, about 4 um a pin beyond the 5-um drop (route-10b). 26% is runs,
