@@ -294,6 +294,9 @@ Closed:
 - CI from a clean clone of a1079b3 (b59d8ac's flow with route-19's
   record): "6 passed, 0 failed" in 807 s at THREADS=4, beside
   route-19b's ECO stage at eight threads.
+- CI from a clean clone of c19f978 (374fc9e's flow with route-20's
+  record): "6 passed, 0 failed" in 769 s at THREADS=4, beside
+  route-20b's sign-off run.
 - The trunk-rule report (doc/trunk_rule.rst) gives route-20's share
   (75.62%), route-16's (78.90%) and route-12's by
   layer and part of the tree, and sorts the off-rule wire on met1 and
