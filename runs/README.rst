@@ -384,14 +384,14 @@ may hold them.
      - 0.655
    * - route-20b
      - cec07dc (branch rel11-ocv, release 1.1's flow with the same grade) from a clean clone, eight threads (beside route-20)
-     - every slack met, SIGNOFF FAIL on taps (17 cells over 15 um from a tap after the ECO stage's second round moved three taps)
+     - every slack met; SIGNOFF FAIL (27 passed; placement: 17 cells over 15 um from a tap after the ECO stage's second round moved three taps); own checks clk skew 1.265 ns, insertion 3.974 ns, trunk share 78.97%
      - +0.087
      - 0.000
      - +0.098 (fast corner)
      - 0 (global route)
      - 0
-     - 
-     - 
+     - 79,522
+     - 0.687
 
 Records:
 

@@ -219,6 +219,15 @@ ECO rounds 2,123, 1,984 and 2,946 s, fill and GDS 36 s.
 
       FAIL  placement    3 of 4 items passed
             fail taps: 20.47 um (at most 15), from u_solver.cov_re[0]$_DFF_P_ at (1045.58, 718.08) to a tap; 17 cells are too far
+      SIGNOFF FAIL dfb (not signed off): 27 passed; failed: placement; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+* 79,522 placed cells, 686,956 um2, 159.8 mW (37.1 mW in the clock
+  network). Own checks: clk skew 1.265 ns (worst pair cpi_count[7] at
+  3.974 ns to cpi_count[8] at 2.709 ns), insertion 3.974 ns, trunk
+  share 78.97%; ring_clk insertion 2.695 ns. So release 1.1's flow did
+  not give route-16's clock figures again (0.896 ns and 3.869 ns) on
+  this run either; its clock tree stage still has the optimize_mirroring
+  step that made that stage differ from run to run (runs/route_18.rst).
 
 The taps were moved in the ECO stage. The tap cells are LOCKED up to
 the route stage's database. Each ECO round locks the cells it does not

@@ -317,8 +317,10 @@ judge):
 - Release 1.1's layout (route-16) has not been timed with the 10% SRAM
   derate, since its routed database was not kept; its flow with that
   derate (route-20b) met every slack (setup +0.087 ns, hold +0.098 ns)
-  but failed on taps as above. Route-20, which passed, has no release
-  tag, and its clk skew and trunk share are worse than route-16's.
+  but failed on taps as above, and its own checks read clk skew 1.265
+  ns, insertion 3.974 ns and trunk share 78.97%. Route-20, which passed,
+  has no release tag, and its clk skew and trunk share are worse than
+  route-16's.
 
 - Release 1.2 (area and power recovery around 1.1's clock tree) is not
   made. Route-19 (b59d8ac) passed sign-off with fewer cells, less area
