@@ -321,6 +321,11 @@ judge):
   ns, insertion 3.974 ns and trunk share 78.97%. Route-20, which passed,
   has no release tag, and its clk skew and trunk share are worse than
   route-16's.
+- Route-19b's commit (80c3e59, branch r19b), which the run records
+  name, is not in this repository; it differed from b59d8ac only in
+  the global route stage's antenna margin (10% in place of 30%,
+  runs/route_19.rst). Route-20b's commit, cec07dc, is on branch
+  rel11-ocv.
 
 - Release 1.2 (area and power recovery around 1.1's clock tree) is not
   made. Route-19 (b59d8ac) passed sign-off with fewer cells, less area
