@@ -208,8 +208,8 @@ Where the wire off the rule lies
   change) therefore runs on met1 and met2 wherever unchanged signal
   nets hold met3 and met4 along its way. On route-20 the clock repeater
   nets are 41% on the rule and the taps fell from 80% to 72% in the
-  second round. The first two rounds now route such nets again with the
-  signal nets over their runs moved out of the way (runs/route_21.rst),
+  second round. The flow now moves such guide runs to met3 and met4
+  after every global route (the session script's ``lift_trunk_guides``),
   and no run of that flow has finished.
 * The pin stubs are the detailed router's drops from the wide met3 wire
   to each pad's input in the rows around it, inside the pin's

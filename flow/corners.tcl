@@ -122,6 +122,87 @@ proc restore_trunk_rules {ruled} {
     }
 }
 
+# TRUNK GUIDES ON THEIR LAYERS
+# An incremental global route keeps the tracks of every net that it does not
+# reroute, and where met3 and met4 are full on a trunk net's way it lays that
+# net on met1 and met2, rule or no rule. So after each global route the
+# guides of a trunk net that run along more than one global-route cell on met1
+# or met2 are moved two layers up (met1 to met3, met2 to met4, the same
+# direction), and every cell where such a run meets another guide of the net
+# or one of its pins keeps a cell-sized guide on the run's own layer and the
+# layer above it, for the vias. Detailed routing then lays the trunk net at
+# its rule on met3 and met4 and moves the signal wires that stand there, as it
+# does for any short. Returns the number of nets and the length moved, in um.
+proc lift_trunk_guides {names} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set units [$block getDbUnitsPerMicron]
+    set grid_x [[$block getGCellGrid] getGridX]
+    set step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set origin_x [lindex $grid_x 0]
+    set origin_y [lindex [[$block getGCellGrid] getGridY] 0]
+    set up {met1 {met2 met3} met2 {met3 met4}}
+    set lifted_nets 0
+    set lifted_length 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set runs {}
+        set others {}
+        foreach guide [$net getGuides] {
+            set layer [[$guide getLayer] getName]
+            set box [$guide getBox]
+            if {[dict exists $up $layer] && [[$guide getViaLayer] getName] eq $layer
+                && max([$box dx], [$box dy]) > $step} {
+                lappend runs $guide
+            } else {
+                lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[llength $runs] == 0} {
+            continue
+        }
+        # Pins as cell-sized boxes
+        foreach iterm [$net getITerms] {
+            set bbox [$iterm getBBox]
+            set cx [expr {$origin_x + (([$bbox xMin] + [$bbox xMax]) / 2 - $origin_x) / $step * $step}]
+            set cy [expr {$origin_y + (([$bbox yMin] + [$bbox yMax]) / 2 - $origin_y) / $step * $step}]
+            lappend others [list $cx $cy [expr {$cx + $step}] [expr {$cy + $step}]]
+        }
+        set run_boxes {}
+        foreach guide $runs {
+            set box [$guide getBox]
+            lappend run_boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+            incr lifted_length [expr {max([$box dx], [$box dy])}]
+            odb::dbGuide_destroy $guide
+        }
+        foreach run $run_boxes {
+            lassign $run layer x0 y0 x1 y1 congested
+            lassign [dict get $up $layer] middle top
+            set top_layer [$tech findLayer $top]
+            odb::dbGuide_create $net $top_layer $top_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+            foreach other [concat $others [lmap r $run_boxes {lrange $r 1 4}]] {
+                lassign $other a0 b0 a1 b1
+                set c0 [expr {max($x0, $a0)}]
+                set d0 [expr {max($y0, $b0)}]
+                set c1 [expr {min($x1, $a1)}]
+                set d1 [expr {min($y1, $b1)}]
+                if {$c0 >= $c1 || $d0 >= $d1 || ($c0 == $x0 && $d0 == $y0 && $c1 == $x1 && $d1 == $y1)} {
+                    continue
+                }
+                foreach stack_layer [list $layer $middle] {
+                    set stack [$tech findLayer $stack_layer]
+                    odb::dbGuide_create $net $stack $stack [odb::new_Rect $c0 $d0 $c1 $d1] $congested
+                }
+            }
+        }
+        incr lifted_nets
+    }
+    return [list $lifted_nets [expr {double($lifted_length) / $units}]]
+}
+
 # DETAILED ROUTE WITH ANTENNA ROUNDS
 # Rerouted long nets can break the antenna rule again, so antennas are
 # repaired and the design routed again, up to three times, with the trunk
@@ -136,6 +217,8 @@ proc route_in_detail {drc_report} {
         set ruled_nets [order_trunk_nets]
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
         restore_trunk_rules $ruled_nets
+        lassign [lift_trunk_guides [dict keys $ruled_nets]] lifted_nets lifted_length
+        puts "antenna round $round: guides of $lifted_nets trunk nets moved to met3 and met4, [format %.1f $lifted_length] um"
         global_connect
         detailed_route {*}$route_args
     }

@@ -542,124 +542,9 @@ global_connect
 # Congestion is left to detailed routing
 global_route -end_incremental -allow_congestion
 
-# TRUNK NETS BELOW THEIR LAYERS
-# An incremental route keeps the tracks of every net that it does not
-# reroute, and the router takes the clock layer range as a preference, so a
-# trunk net that a round reroutes runs on met1 or met2 wherever the other
-# nets hold met3 and met4 along its way. In a round with clock edits, each
-# trunk net whose guides run over two global-route cells on met1 or met2 is
-# routed again with the signal nets that hold the layer above over those
-# runs (met3 over met1, met4 over met2) out of the way, and those nets are
-# routed after it, up to three times. The router reroutes a net only where
-# the cells of its pins change, so the trunk net loses one load pin for a
-# first route and takes it back for a second, and the signal nets keep
-# only their drivers until a third.
-set gcell_x [[$block getGCellGrid] getGridX]
-set gcell [expr {[lindex $gcell_x 1] - [lindex $gcell_x 0]}]
-set upper_layer {met1 met3 met2 met4}
-proc low_runs {net} {
-    global gcell upper_layer
-    set runs {}
-    foreach guide [$net getGuides] {
-        set layer [[$guide getLayer] getName]
-        set box [$guide getBox]
-        if {[dict exists $upper_layer $layer] && max([$box dx], [$box dy]) > 2 * $gcell} {
-            lappend runs [list [dict get $upper_layer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return $runs
-}
-
-proc holds_run {net low_boxes} {
-    foreach guide [$net getGuides] {
-        set layer [[$guide getLayer] getName]
-        if {![dict exists $low_boxes $layer]} {
-            continue
-        }
-        set box [$guide getBox]
-        foreach run [dict get $low_boxes $layer] {
-            lassign $run x0 y0 x1 y1
-            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
-set cleared_names [dict create]
-set trunk_layer_passes 0
-if {$clock_edits || ([info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE) eq "1")} {
-    set trunk_layer_passes 3
-}
-for {set pass 0} {$pass < $trunk_layer_passes} {incr pass} {
-    set low_nets {}
-    set low_boxes [dict create]
-    foreach name [dict keys $ruled_nets] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set runs [low_runs $net]
-        if {[llength $runs] > 0} {
-            lappend low_nets $net
-            foreach run $runs {
-                dict lappend low_boxes [lindex $run 0] [lrange $run 1 end]
-            }
-        }
-    }
-    if {[llength $low_nets] == 0} {
-        break
-    }
-    set cleared_nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"
-            && [llength [$net getBTerms]] == 0 && [$net getFirstOutput] ne "NULL" && [holds_run $net $low_boxes]} {
-            lappend cleared_nets $net
-            dict set cleared_names [$net getName] 1
-        }
-    }
-
-    global_route -start_incremental
-    set held_loads {}
-    foreach net $cleared_nets {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-                $iterm disconnect
-            }
-        }
-        lappend held_loads $net $loads
-    }
-    set cut_loads {}
-    foreach net $low_nets {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                lappend cut_loads $net $iterm
-                break
-            }
-        }
-    }
-    global_route -end_incremental -allow_congestion
-
-    global_route -start_incremental
-    foreach {net iterm} $cut_loads {
-        $iterm connect $net
-    }
-    global_route -end_incremental -allow_congestion
-
-    global_route -start_incremental
-    foreach {net loads} $held_loads {
-        foreach iterm $loads {
-            $iterm connect $net
-        }
-    }
-    global_route -end_incremental -allow_congestion
-    puts "ECO: [llength $low_nets] trunk nets below their layers routed again past [llength $cleared_nets] signal nets"
-}
 restore_trunk_rules $ruled_nets
+lassign [lift_trunk_guides [dict keys $ruled_nets]] lifted_nets lifted_length
+puts "ECO: guides of $lifted_nets trunk nets moved to met3 and met4, [format %.1f $lifted_length] um"
 
 # ROUTING
 # Every net whose pins changed, or whose cells are new, resized or moved,
@@ -670,8 +555,8 @@ restore_trunk_rules $ruled_nets
 # them on the database read back from disk, the router left 253 of the 1,969
 # such nets of route-5 with their driver cut from their loads in the
 # extracted RC network (checked by scripts/spef_check.py), which the route
-# stage, routing them from guides, never did. The signal nets moved out of a
-# trunk net's way have new guides, and lose their wires too.
+# stage, routing them from guides, never did. Their guides are on met3 and
+# met4 (see the session script).
 proc destroy_wire {net} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -684,7 +569,7 @@ foreach net [$block getNets] {
     }
     set name [$net getName]
     set redo [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
-    if {!$redo && ([$net getNonDefaultRule] ne "NULL" || [dict exists $cleared_names $name])} {
+    if {!$redo && [$net getNonDefaultRule] ne "NULL"} {
         set redo 1
     }
     if {!$redo} {

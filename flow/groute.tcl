@@ -228,4 +228,6 @@ puts "worker edges: $moved of [llength $flagged] cells moved, $pushed neighbours
 check_placement
 global_connect
 restore_trunk_rules $ruled_nets
+lassign [lift_trunk_guides [dict keys $ruled_nets]] lifted_nets lifted_length
+puts "guides of $lifted_nets trunk nets moved to met3 and met4, [format %.1f $lifted_length] um"
 write_db $stage_dir/dfb.odb

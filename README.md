@@ -174,16 +174,14 @@ Closed:
 Open (the own checks' rows of signoff/pending, and what sign-off does
 not judge):
 
-- No run of the flow on main has finished. In the first two ECO rounds
-  a trunk net that the incremental route lays on met1 or met2 is routed
-  again with the signal nets that hold met3 and met4 over its runs moved
-  out of its way (fab83a3). On route-20's first-round database this put
-  every clock repeater net's guides on met3 and met4. In route-22 the
-  moved nets brought 75 antenna nets, and the detailed route after
-  antenna repair took 30 iterations where route-21's took 8, so its
-  first round alone ran past two hours (runs/route_21.rst). Route-21,
-  the same flow without these passes, kept every tap fixed but left its
-  first round's trunk share at 78.82%, and was stopped.
+- No run of the flow on main has finished. After every global route
+  from the global-route stage on (the stage itself, each antenna repair
+  and each ECO round), the guides of a trunk net that run on met1 or met2
+  along more than one global-route cell are moved to met3 and met4, so
+  that detailed routing lays them at the trunk rule (flow/corners.tcl,
+  `lift_trunk_guides`). On route-21's databases this moves 20 nets
+  (3,616 um) after the global-route stage and 31 nets (8,556 um) after
+  the first ECO round.
 - clk skew 1.060 ns and insertion delay 3.876 ns against 0.6 ns and
   3.5 ns. The latest sinks (load_factor and load_floor bits) sit behind the clock repeater that route-20's first ECO round put on rib 5_8, whose net that round's incremental route laid mostly on met1 and met2. By the plan's clock tree budget the grade's
   derates on five clkbuf_16 stages below any split take 0.35 to 0.44 ns
