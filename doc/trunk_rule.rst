@@ -209,8 +209,15 @@ Where the wire off the rule lies
   nets hold met3 and met4 along its way. On route-20 the clock repeater
   nets are 41% on the rule and the taps fell from 80% to 72% in the
   second round. The flow now moves such guide runs to met3 and met4
-  after every global route (the session script's ``lift_trunk_guides``),
-  and no run of that flow has finished.
+  after every global route (the session script's ``lift_trunk_guides``).
+* The detailed router does not hold a net to its guides' layers, and
+  each ECO round routes every trunk net again among the signal wires
+  that it keeps. A trunk net whose met3 or met4 tracks those wires hold
+  goes down to met1 and met2 beside them, guides or no guides. So in
+  route-23, main's flow, the route stage reached 86.17% (ribs 91.36%)
+  and the rounds took the share to 81.31%, 78.14% and 78.05%, with the
+  clock repeater nets at 51.47% and the taps at 75.03%
+  (runs/route_23.rst).
 * The pin stubs are the detailed router's drops from the wide met3 wire
   to each pad's input in the rows around it, inside the pin's
   global-route cell, where the guides allow the lower layers.

@@ -402,6 +402,26 @@ may hold them.
      - 0
      - 
      - 
+   * - route-22
+     - fab83a3 from a clean clone, eight threads (beside route-21)
+     - route-21's flow and passes that route a trunk net on met1 or met2 again with the signal nets over its runs moved; ended with its session in the first ECO round's third detailed route (80 violations), after 75 antenna nets and a 30-iteration detailed route
+     - 
+     - 
+     - 
+     - 0 (global route)
+     - 
+     - 
+     - 
+   * - route-23
+     - ed02b2c from a clean clone, eight threads (beside two ECO trials)
+     - trunk nets' met1/met2 guide runs moved to met3/met4 after every global route; SIGNOFF PASS (28 passed); no tap moved; own checks clk skew 1.011 ns, insertion 3.929 ns, trunk share 78.05% (route stage 86.17%), each worse than the figure listed for it, so not a run of record
+     - +0.068
+     - 0.000
+     - +0.098 (fast corner, both modes)
+     - 0 (global route)
+     - 0
+     - 66,199
+     - 0.656
 
 Records:
 
@@ -468,3 +488,8 @@ Records:
 * route_21.rst: route-21 and route-22, why the ECO rounds' trunk nets
   ran on met1 and met2 and why they moved taps, the rule swap and the
   passes that route such nets again, and what the two runs showed.
+* route_23.rst: route-23, the clean run of ed02b2c with the trunk nets'
+  guide runs moved to met3 and met4 after every global route, its
+  sign-off and own checks against route-20's, why the ECO rounds still
+  lose trunk wire, and two trials of the ECO stage on route-21's
+  databases.

@@ -156,13 +156,14 @@ the detailed route after that started from 9,265 violations.
 Open
 ----
 
-* Route-22 had not finished its first ECO round when this record was
-  written. The detailed route after its first antenna repair took 30
-  iterations (9,265, 3,325, 2,903, 1,309 violations at the start, 367
-  after the ninth at about 3 minutes an iteration, 0 after the
-  thirtieth), against 8 for route-21's. The second antenna repair found
-  13 nets, and the detailed route after it started from 2,298
-  violations. The passes thus cost detailed routing much of what they
+* Route-22 did not finish its first ECO round. The detailed route
+  after its first antenna repair took 30 iterations (9,265, 3,325,
+  2,903, 1,309 violations at the start, 367 after the ninth at about 3
+  minutes an iteration, 0 after the thirtieth), against 8 for
+  route-21's. The second antenna repair found 13 nets, and the detailed
+  route after it started from 2,298 violations; the run ended with the
+  session that ran it at 80 violations after that route's seventh
+  iteration. The passes thus cost detailed routing much of what they
   gain in trunk layers, since the signal nets that they move fall onto
   met1 and met2 in the same crowded cells (the last shorts were on met1
   and met2).
