@@ -217,7 +217,9 @@ Where the wire off the rule lies
   route-23, main's flow, the route stage reached 86.17% (ribs 91.36%)
   and the rounds took the share to 81.31%, 78.14% and 78.05%, with the
   clock repeater nets at 51.47% and the taps at 75.03%
-  (runs/route_23.rst).
+  (runs/route_23.rst). The rounds now route again the signal nets
+  along the met3 and met4 runs of each trunk net that they add or
+  change, with it; no full run of that flow exists.
 * The pin stubs are the detailed router's drops from the wide met3 wire
   to each pad's input in the rows around it, inside the pin's
   global-route cell, where the guides allow the lower layers.

@@ -587,6 +587,62 @@ foreach net [$block getNets] {
 }
 puts "ECO: $touched nets routed again"
 
+# ROOM FOR NEW AND CHANGED TRUNK NETS
+# The detailed router does not hold a net to its guides' layers: where the
+# signal wires that a round keeps hold met3 and met4 along a trunk net's
+# guides, it lays the trunk net on met1 and met2 beside them (route-23: the
+# first round's clock repeater nets 51% on the rule). So the signal nets whose
+# met3 or met4 guides overlap a met3 or met4 run (over one global-route cell)
+# of a trunk net that the round adds or whose pins it changes lose their
+# wires too, keep their guides, and are routed in the same detailed route as
+# the trunk net. In a trial of the first round on route-21's databases this
+# took 755 signal nets for 22 trunk nets, and the clock repeater nets went
+# from 41% to 81% on the rule (runs/route_23.rst).
+set gcell_step [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+set trunk_runs [dict create]
+set changed_trunk 0
+foreach name [dict keys $ruled_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ([dict exists $before_pins $name] && [dict get $before_pins $name] eq [net_pins $net])} {
+        continue
+    }
+    incr changed_trunk
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        set box [$guide getBox]
+        if {$layer in {met3 met4} && [[$guide getViaLayer] getName] eq $layer && max([$box dx], [$box dy]) > $gcell_step} {
+            dict lappend trunk_runs $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+proc on_trunk_run {net runs} {
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        if {![dict exists $runs $layer]} {
+            continue
+        }
+        set box [$guide getBox]
+        foreach run [dict get $runs $layer] {
+            lassign $run x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[on_trunk_run $net $trunk_runs]} {
+        destroy_wire $net
+        incr cleared
+    }
+}
+puts "ECO: $changed_trunk new or changed trunk nets; $cleared signal nets along their met3/met4 runs routed again"
+
 # Antenna repair reroutes its nets globally, and without -allow_congestion
 # it marks their guides congested wherever the stage's other nets crowd a
 # gcell, which detailed routing then refuses (DRT-0352, in a trial of this

@@ -222,6 +222,10 @@ with the ECO stage run by hand from a copy of the build folder:
 Not done
 --------
 
+* The second trial's step is now in the flow (flow/eco.tcl, "Room for
+  new and changed trunk nets"). In that trial's balance round it took
+  3,277 signal nets for 1,574 new or changed trunk nets. No full run of
+  that flow exists.
 * The done figures (clk skew at most 0.896 ns, insertion at most
   3.869 ns, trunk share at least 78.90%) are not met by any run of the
   flow on main.

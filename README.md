@@ -26,7 +26,10 @@ empty build folder, runs/route_23.rst), read `SIGNOFF PASS dfb: 28
 passed`, but its own checks read clk skew 1.011 ns, insertion delay
 3.929 ns and trunk share 78.05%, each worse than the figure listed for
 it below, so it is not a run of record and no figure here comes from it
-unless a line names it.
+unless a line names it. Since route-23 the ECO rounds also route again
+the signal nets that lie along the met3 and met4 runs of each trunk net
+that a round adds or changes (below, under Open); no full run of that
+flow exists.
 
 The block is not signed off against the statement of work (sections 5
 and 7), which also asks that the project's own checks pass. Three of
@@ -193,7 +196,14 @@ not judge):
   so a trunk net whose met3 or met4 tracks those wires hold goes down
   to met1 and met2 beside them (runs/route_23.rst). Route-23's latest
   clk sinks sit behind the clock repeater of rib 5_7, whose net is
-  47.53% on the rule.
+  47.53% on the rule. The rounds now destroy the wires of the signal
+  nets whose met3 or met4 guides overlap a run of a trunk net that the
+  round adds or changes, so that the detailed router routes them
+  together. In a trial of the first round on route-21's databases this
+  took 755 signal nets and raised the trunk share after the round from
+  79.90% to 83.32% and the clock repeater nets from 41% to 81%, but the
+  round took over twice as long; in the balance round it takes 3,277
+  signal nets for 1,574 trunk nets. No full run of this flow exists.
 - clk skew 1.060 ns and insertion delay 3.876 ns against 0.6 ns and
   3.5 ns. The latest sinks (load_factor and load_floor bits) sit behind the clock repeater that route-20's first ECO round put on rib 5_8, whose net that round's incremental route laid mostly on met1 and met2. By the plan's clock tree budget the grade's
   derates on five clkbuf_16 stages below any split take 0.35 to 0.44 ns
