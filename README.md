@@ -170,8 +170,8 @@ Closed:
   without supply pins. `make views-check` reads them back and passed
   (the LEF matches the die and its 214 pins, both netlists match the layout's 66,010 instances, every driven net of each SPEF is annotated, and filt_valid's arc in each model is within 0.1 ps of the block timed the same way). The models carry no grade derates, which a parent applies
   (doc/integration.rst). Sign-off does not judge the views.
-- CI (`.ci/run`) from a clean clone of fab83a3: "6 passed, 0 failed" in
-  2,013 s at THREADS=4.
+- CI (`.ci/run`) from a clean clone of 78e7af0: "6 passed, 0 failed" in
+  1,025 s at THREADS=4.
 - Scripts beside the flow, which the flow does not call, each seen to
   fail on a bad input: scripts/trunk_wire_diff.tcl (every ruled net's
   rule and wire between two databases), scripts/power_units.py
@@ -201,8 +201,9 @@ not judge):
   round adds or changes, so that the detailed router routes them
   together. In a trial of the first round on route-21's databases this
   took 755 signal nets and raised the trunk share after the round from
-  79.90% to 83.32% and the clock repeater nets from 41% to 81%, but the
-  round took over twice as long; in the balance round it takes 3,277
+  79.90% to 83.32% and the clock repeater nets from 41% to 81%; the
+  round took 2 h 13 min at three threads beside other runs, against
+  58 min at four without the step. In the balance round it takes 3,277
   signal nets for 1,574 trunk nets. No full run of this flow exists.
 - clk skew 1.060 ns and insertion delay 3.876 ns against 0.6 ns and
   3.5 ns. The latest sinks (load_factor and load_floor bits) sit behind the clock repeater that route-20's first ECO round put on rib 5_8, whose net that round's incremental route laid mostly on met1 and met2. By the plan's clock tree budget the grade's
