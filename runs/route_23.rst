@@ -217,7 +217,15 @@ with the ECO stage run by hand from a copy of the build folder:
   79.90%), the clock repeater nets 80.59% (41.18%) and the taps 79.02%;
   its extraction read setup -0.097 ns and hold +0.035 ns. The round took
   2 h 13 min at three threads beside route-23 and the first trial (the
-  first trial's round: 58 min at four).
+  first trial's round: 58 min at four). Its balance round saw clk group
+  arrivals of 2.589 to 3.855 ns before the balance (route-23: 2.587 to
+  4.165 ns) and predicted 3.337 to 3.719 ns after it; the step took
+  3,277 signal nets for 1,574 new or changed trunk nets, and the first
+  detailed route started from 40,111 violations (the first trial's:
+  10,830) and reached 0 after 15 iterations. Antenna repair then put
+  175 diodes in three iterations (the first trial's: 38), and the
+  detailed route after it was running when this record was written, so
+  the trial has no figure after its first round.
 
 Not done
 --------
