@@ -66,7 +66,7 @@ finish gds: $(BUILD)/final/dfb.gds
 ECO_SPEF ?=
 ECO_SPEF_CHECK = $(call run,$(1)-spef-check,$(BUILD)/$(1),python3 scripts/spef_check.py $(BUILD_DIR)/$(1)/slow.spef $(BUILD_DIR)/$(1)/fast.spef)
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/eco_round.sh flow/eco_extra.sh flow/clock_balance.tcl flow/extract.tcl flow/finish.tcl scripts/spef_check.py $(ROUTED_SESSION) $(ECO_SPEF) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/reroute.tcl flow/clock_slew.tcl flow/eco_round.sh flow/eco_extra.sh flow/clock_balance.tcl flow/extract.tcl flow/finish.tcl scripts/spef_check.py $(ROUTED_SESSION) $(ECO_SPEF) FORCE
 	$(call stamp)
 
 $(BUILD)/eco/dfb.gds: $(BUILD)/eco/inputs.sha256
