@@ -24,10 +24,10 @@ set clock_slew_limit 0.5
 # tree stage also gave the trunk rule to data nets.
 proc clock_pins_over {limit} {
     set over {}
-    set port_nets [lmap net [get_nets -of_objects [get_ports {clk ring_clk}]] {get_full_name $net}]
+    set port_nets [lmap port {clk ring_clk} {[[[ord::get_db_block] findBTerm $port] getNet] getName}]
     foreach net [get_nets *] {
         set db_net [sta::sta_to_db_net $net]
-        if {[$db_net getSigType] ne "CLOCK" && [get_full_name $net] ni $port_nets} {
+        if {[$db_net getSigType] ne "CLOCK" && [$db_net getName] ni $port_nets} {
             continue
         }
         foreach pin [get_pins -of_objects $net] {

@@ -422,6 +422,16 @@ may hold them.
      - 0
      - 66,199
      - 0.656
+   * - route-24
+     - 4a3b475 from a clean clone to the filled database, then 7291408's ECO stage, twelve threads
+     - first ECO round; its clock slew pass stopped on a script error; route stage 31 clock pins over 0.5 ns at the slow corner (worst clk_rib_5_5_far/A 1.158 ns); no sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -493,3 +503,5 @@ Records:
   sign-off and own checks against route-20's, why the ECO rounds still
   lose trunk wire, and two trials of the ECO stage on route-21's
   databases.
+* route_24.rst: route-24, the clock-path slew of the rib nets at the
+  slow corner after the route stage, and the first clock slew pass.

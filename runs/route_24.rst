@@ -1,0 +1,52 @@
+Route-24
+========
+
+Route-24 is ``make gds THREADS=12`` from a clean clone of 4a3b475 with an
+empty build folder, then ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``
+from the same clone at 7291408. Every stage up to the filled database
+kept its input hashes at 7291408, so make started at the ECO stage's
+extraction. It ran to read the clock-path slew at the slow corner, which
+sign-off does not hold to the constraints' 0.5 ns.
+
+Stage times: place 641 s, scan 30 s, clock tree 147 s, global route
+1,025 s, route 4,579 s, fill 27 s, ECO extraction 125 s.
+
+Clock slew
+----------
+
+The route stage's own extraction (slow corner) read by flow/clock_slew.tcl
+on a copy of the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pins over 0.5 ns
+     - worst (ns)
+   * - clk_rib_5_5_net
+     - 9 (clk_rib_5_5_far/A and eight antenna diodes)
+     - 1.158
+   * - clk_rib_5_4_net
+     - 9
+     - 1.133
+   * - clk_rib_5_8_net
+     - 1
+     - 0.618
+   * - clk_rib_5_2_far_net
+     - 4
+     - 0.612
+   * - clk_rib_5_3_far_net, clk_rib_5_6_net, clk_rib_5_7_net, clk_rib_6_10_far_net
+     - 8
+     - under 0.612
+
+The pass then took 8 clock nets and 1,025 signal nets along their met3
+and met4 runs. Its detailed route went from 18,207 violations to one in
+51 iterations over three and a half hours at three threads, and was
+stopped there.
+
+The first ECO round put 46 repeaters on slow data nets, split 3 clock
+gates and put 8 clock repeaters on slow clock nets, routed 1,785 nets
+again and 690 signal nets along 19 new or changed trunk nets. Its clock
+slew pass then stopped on an error (STA-0100, ``get_nets`` of a port),
+fixed on main after this run, and the run ended there. No sign-off
+verdict, slack or own-check figure exists for route-24.

@@ -28,8 +28,13 @@ passed`, but its own checks read clk skew 1.011 ns, insertion delay
 it below, so it is not a run of record and no figure here comes from it
 unless a line names it. Since route-23 the ECO rounds also route again
 the signal nets that lie along the met3 and met4 runs of each trunk net
-that a round adds or changes (below, under Open); no full run of that
-flow exists.
+that a round adds or changes (below, under Open), and after each round
+the clock nets with a pin over the constraints' 0.5 ns clock-path slew
+limit are routed again (flow/clock_slew.tcl). No full run of that flow
+exists. Route-24 (a clean clone of 4a3b475 through the route stage, then
+the ECO stage of 7291408, THREADS=12) stopped in its first round's clock
+slew pass on an error in that script, which is fixed on main and has not
+run since in a flow run (below, under Known issues).
 
 The block is not signed off against the statement of work (sections 5
 and 7), which also asks that the project's own checks pass. Three of
@@ -67,7 +72,7 @@ Bench figures are from the workload run of route-20's sign-off run.
 | insertion delay | <= 3.5 ns | clk 3.876 ns (missed), ring_clk 2.491 ns |
 | transition, data | 1.0 ns | no pin over |
 | capacitance | Liberty | no pin over |
-| transition, clock | 0.5 ns, sign-off 150 ps at typical | 128.9 ps at typical at most |
+| transition, clock | 0.5 ns, sign-off 150 ps at typical | 128.9 ps at typical at most; not read against 0.5 ns at the slow corner on route-20 (see Known issues) |
 | clock trunks under the double-width rule | 100% | 75.62% of the trunk length (missed) |
 | antenna | no violation | none |
 | cycles per range cell | <= 32 | 32 |
@@ -128,6 +133,8 @@ Closed:
 - Testbench. Every bench run passes on the RTL and on the synthesized
   and final netlists (gatesim), coverage passes (98.6% of lines, 96.9%
   of branches) and every drawn mutant is caught (30 of 30, 20 of 20).
+  Each run checks after power-on that SOLVE_CYCLES reads the 64 of the
+  reset load.
 - Flow from synthesis to GDS, each stage a script with its database.
   Synthesis maps for area except the floating-point unit, placement
   repairs setup, scan is stitched by location, and the clock tree stage
@@ -248,6 +255,42 @@ not judge):
   when only the build folder's path or the text of the set-up scripts
   differs. Timing, skew and placement do not change, but a comparison of
   written DEF files must allow for it.
+
+## Known issues
+
+These break the constraints' limits although sign-off passes, since
+sign-off holds clock pins to 150 ps at the typical corner and every pin
+to 1.0 ns at the slow one, but not clock paths to the SDC's 0.5 ns.
+
+| item | limit | figure | run |
+|---|---|---|---|
+| dfb:electrical:slew/func/ss_100C_1v60 | 0.5 ns on clock paths | 4 pins over, worst clk_rib_5_7_far/A 0.6505 ns, clk_rib_5_4_far/A 0.5276 ns | `make signoff` from a clean checkout of 4a3b475 (its records are not kept here) |
+| dfb:electrical:slew/shift/ss_100C_1v60 | 0.5 ns on clock paths | the same 4 pins and figures | the same run |
+
+- The pins are the inputs of the rib repeaters that the clock tree stage
+  puts halfway along long rib nets, under the die centre. Route-24's
+  route stage (flow extraction, slow corner) had 31 clock pins on 8 rib
+  nets over 0.5 ns, worst clk_rib_5_5_far/A 1.158 ns and
+  clk_rib_5_4_far/A 1.133 ns, each net laid largely on met1 and met2. The
+  first ECO round puts clock repeaters on such nets, and the later rounds
+  route every trunk net again among the signal wires that they keep, so
+  a rib net can go over the limit again after the last repeater.
+- The flow on main routes such nets again after every round
+  (flow/clock_slew.tcl, up to two passes). On route-24's route-stage
+  database, one pass took 8 clock nets and 1,025 signal nets along their
+  runs. Its detailed route went from 18,207 violations to one in 51
+  iterations over three and a half hours at three threads beside
+  route-24's ECO stage, and was stopped there, so no figure after it
+  exists. A pass of that cost in every round does not fit a flow run, and
+  the pass has not been seen to lower a slew. Route-20,
+  the run of record, was not read against this limit, and its databases
+  were not kept.
+- Two things the bench cannot show: the solver's extra reads of the
+  closed covariance bank (a read enable of load_valid alone) change only
+  the SRAM's pins and the held word, never a port, and SOLVE_CYCLES after
+  a trained solve is printed as a figure and bounded by the 6,144-cycle
+  goal, not checked exactly (3,621). No case writes COMMIT bit 1, so the
+  clear of the sticky bits and SOLVE_CYCLES is not exercised.
 
 ## Building
 
