@@ -50,3 +50,11 @@ again and 690 signal nets along 19 new or changed trunk nets. Its clock
 slew pass then stopped on an error (STA-0100, ``get_nets`` of a port),
 fixed on main after this run, and the run ended there. No sign-off
 verdict, slack or own-check figure exists for route-24.
+
+The same script, stopped before any routing, read the first round's own
+extraction on a copy of its database: 11 clock pins over 0.5 ns, worst
+clk_rib_5_7_far/A 0.605 ns (behind eco_clock_repeater_4),
+clk_rib_5_4_far/A 0.523 ns (behind eco_clock_repeater_1, with eight
+antenna diodes on the net) and clk_rib_5_9_far/A 0.511 ns. A repeater
+halfway along a single-load rib net leaves half the wire, and on met1 and
+met2 that half alone is over the limit.

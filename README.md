@@ -270,7 +270,11 @@ to 1.0 ns at the slow one, but not clock paths to the SDC's 0.5 ns.
   route stage (flow extraction, slow corner) had 31 clock pins on 8 rib
   nets over 0.5 ns, worst clk_rib_5_5_far/A 1.158 ns and
   clk_rib_5_4_far/A 1.133 ns, each net laid largely on met1 and met2. The
-  first ECO round puts clock repeaters on such nets, and the later rounds
+  first ECO round puts clock repeaters on such nets. After route-24's
+  first round (its extraction, read by the same script without routing)
+  11 clock pins were still over, worst clk_rib_5_7_far/A 0.605 ns behind
+  eco_clock_repeater_4, clk_rib_5_4_far/A 0.523 ns and clk_rib_5_9_far/A
+  0.511 ns, the pins of the table above. The later rounds
   route every trunk net again among the signal wires that they keep, so
   a rib net can go over the limit again after the last repeater.
 - The flow on main routes such nets again after every round
