@@ -913,6 +913,8 @@ module dfb_tb;
     #(real'(random_below(limit * 1000)) / 1000.0);
   endtask
 
+  localparam int RESET_SOLVE_CYCLES = 64;   // a DFT region of the reset load
+
   task automatic power_on();
     logic [31:0] value;
     rst_n = 1'b0;
@@ -923,6 +925,13 @@ module dfb_tb;
     start_discard_beat();
     ring_read(ADDR_CELLS, value);
     wait_core_ready("after power-on");
+
+    // A core copy can be 20 ring_clk cycles old, so the read waits for a copy sent after the ready one
+    repeat (21) @(negedge ring_clk);
+    ring_read(ADDR_SOLVE_CYCLES, value);
+    if (value[15:0] != RESET_SOLVE_CYCLES)
+      report_error($sformatf("SOLVE_CYCLES reads %0d after power-on, expected %0d from the reset load",
+                             value[15:0], RESET_SOLVE_CYCLES));
     wait_commit_clear("after power-on");
     wait (discard_done);
   endtask

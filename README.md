@@ -130,9 +130,12 @@ Closed:
 - Bit-exact reference model and the fourteen test cases it writes.
 - RTL of every unit at full size, with clock gates, wrappers and scan
   ports.
-- Testbench. Every bench run passes on the RTL and on the synthesized
-  and final netlists (gatesim), coverage passes (98.6% of lines, 96.9%
-  of branches) and every drawn mutant is caught (30 of 30, 20 of 20).
+- Testbench. Every bench run passes on the RTL, coverage passes (98.6%
+  of lines, 96.9% of branches) and every drawn mutant is caught (30 of
+  30, 20 of 20): sign-off's bench, coverage and mutants checks on the
+  commit that brought the bench's check that SOLVE_CYCLES reads 64 after
+  power-on. With that check in, the bench has not yet been run on the
+  netlists (gatesim); the layout's next sign-off run does so.
 - Flow from synthesis to GDS, each stage a script with its database.
   Synthesis maps for area except the floating-point unit, placement
   repairs setup, scan is stitched by location, and the clock tree stage
@@ -287,18 +290,6 @@ to 1.0 ns at the slow one, but not clock paths to the SDC's 0.5 ns.
   the pass has not been seen to lower a slew. Route-20,
   the run of record, was not read against this limit, and its databases
   were not kept.
-- The solver's covariance read enable mutated from `load_valid &&
-  load_read` to `load_valid || load_read` (rtl/dfb_solver.sv) passes every
-  bench run. The extra reads return the held word, but the enable also
-  starts the solve-time counter, so every region counts one cycle more
-  and SOLVE_CYCLES reads 65 after a core reset where the interface
-  specification gives 64 (3,622 for 3,621 after a trained solve). The
-  bench reads SOLVE_CYCLES only as a figure under the 6,144-cycle goal.
-  A check that SOLVE_CYCLES reads 64 once the core shows ready after
-  power-on failed all twelve bench runs on the mutated RTL and passed on
-  the true RTL in a scratch clone, but the testbench is held by the
-  locked limits and cannot take it, and no bench of our own carries it
-  yet. The mutant is a listed miss.
 - Other things the bench cannot show: the solver's extra reads of the
   closed covariance bank (a read enable of load_valid alone) change only
   the SRAM's pins and the held word, never a port, and SOLVE_CYCLES after
