@@ -1,4 +1,4 @@
-.PHONY: scan cts groute route finish gds eco views views-check signoff skew trunk scanchk clock-picture clean-backend
+.PHONY: scan cts groute route finish gds eco views views-check signoff skew trunk transition scanchk clock-picture clean-backend
 
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
 # --record renews runs/signoff.csv from the run
@@ -66,7 +66,7 @@ finish gds: $(BUILD)/final/dfb.gds
 ECO_SPEF ?=
 ECO_SPEF_CHECK = $(call run,$(1)-spef-check,$(BUILD)/$(1),python3 scripts/spef_check.py $(BUILD_DIR)/$(1)/slow.spef $(BUILD_DIR)/$(1)/fast.spef)
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/reroute.tcl flow/clock_slew.tcl flow/eco_round.sh flow/eco_extra.sh flow/clock_balance.tcl flow/extract.tcl flow/finish.tcl scripts/spef_check.py $(ROUTED_SESSION) $(ECO_SPEF) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/final/dfb.gds flow/eco.tcl flow/reroute.tcl flow/eco_round.sh flow/eco_extra.sh flow/clock_balance.tcl flow/extract.tcl flow/finish.tcl scripts/spef_check.py $(ROUTED_SESSION) $(ECO_SPEF) FORCE
 	$(call stamp)
 
 $(BUILD)/eco/dfb.gds: $(BUILD)/eco/inputs.sha256
@@ -87,6 +87,9 @@ eco: $(BUILD)/eco/dfb.gds
 SPEF_IF_ANY = $$(test -f $(SLOW_SPEF) && echo $(abspath $(SLOW_SPEF)))
 SKEW_CHECK = $(call run,skew,$(BUILD)/checks,SKEW_DB=$(BUILD_DIR)/eco/dfb.odb SKEW_SPEF=$(SPEF_IF_ANY) SKEW_REPORT=$(BUILD_DIR)/checks/clock_skew.rpt $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl)
 TRUNK_CHECK = $(call run,trunk,$(BUILD)/checks,TRUNK_DB=$(BUILD_DIR)/eco/dfb.odb TRUNK_REPORT=$(BUILD_DIR)/checks/trunk_rule.rpt $(OPENROAD) -no_init -no_splash -exit scripts/trunk_rule.tcl)
+# Clock-pin transition at the slow corner on sign-off's parasitics, which
+# only sign-off writes: without them the check fails
+TRANSITION_CHECK = $(call run,transition,$(BUILD)/checks,TRANSITION_DB=$(BUILD_DIR)/eco/dfb.odb TRANSITION_SPEF=$(abspath $(SLOW_SPEF)) TRANSITION_REPORT=$(BUILD_DIR)/checks/clock_transition.rpt $(OPENROAD) -no_init -no_splash -exit scripts/clock_transition.tcl)
 SCAN_CHECK = $(call run,scanchk,$(BUILD)/checks,python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/eco/dfb.v --chains $(BUILD_DIR)/scan/chains.rpt --work $(BUILD_DIR)/checks/scan_shift)
 
 skew: $(BUILD)/eco/dfb.gds
@@ -99,6 +102,9 @@ clock-picture: $(BUILD)/eco/dfb.gds
 trunk: $(BUILD)/eco/dfb.gds
 	$(TRUNK_CHECK)
 
+transition: $(BUILD)/eco/dfb.gds
+	$(TRANSITION_CHECK)
+
 scanchk: $(BUILD)/eco/dfb.gds
 	$(SCAN_CHECK)
 
@@ -107,7 +113,7 @@ scanchk: $(BUILD)/eco/dfb.gds
 # each of them runs whatever the others gave.
 signoff: $(BUILD)/eco/dfb.gds
 	signoff run signoff/dfb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) --no-print-directory -k skew trunk scanchk
+	$(MAKE) --no-print-directory -k skew trunk transition scanchk
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 
 clean-backend:

@@ -1,6 +1,12 @@
+# Not part of the flow: the clock tree stage's placement of rib repeaters
+# beside the macros that their ribs cross takes away the long rib nets that
+# it served. At commit 251d832 flow/eco_round.sh runs it after each ECO
+# round, up to two passes; by hand, with ECO_STAGE and BUILD_DIR set, it runs
+# on a copy of a round's folder.
+#
 # A pass after an ECO round (ECO_STAGE names its folder) on the round's own
 # database and extraction. Exits 4 where it has routed nets again, so that
-# flow/eco_round.sh can run it once more, and 0 where no clock pin is over.
+# a second pass can follow, and 0 where no clock pin is over.
 set stage_name $::env(ECO_STAGE)
 set input_db $stage_name/dfb.odb
 set corner_spef [dict create]

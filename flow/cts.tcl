@@ -305,27 +305,104 @@ dict for {rib pins} $rib_pins {
 # 0.5 ns clock slew limit, and the ECO stage's repeaters on them left their
 # taps 0.3 to 0.6 ns after every other group, where no pad could be taken out.
 # The estimate leaves out the wires of ideal clocks.
+#
+# A rib net whose way from its driver up or down the rib to its taps' centre
+# crosses a macro from edge to edge always gets the repeater, and the way goes round the
+# macro: across to 20 um outside its edge nearer the rib (the edges in turn
+# where the rib runs within a quarter of the macro's width of its middle),
+# along that edge, and across to the taps' centre. The repeater stands
+# halfway along it. On route-24 the nine rib 5 nets that
+# cross the scratch macro had their repeaters, or their taps, just beyond it,
+# in the band between the macro and the north row, whose met3 and met4 carry
+# the SRAM pins' wires. Global routing took them round the macro rows: met3 and
+# met4 guide runs of 1,208 to 3,498 um for 470 to 597 um between the pins
+# (route-24's global-route stage), routed 1,191 to
+# 3,488 um long (97% on the rule for clk_rib_5_5_net), and 1.16 ns of slew at
+# clk_rib_5_5_far/A. Round the macro, each of the two nets has half the
+# way. In a trial on route-24's scan database the longest met3 and met4
+# guide runs of those nets came to 2,167 um where a group's taps' centre lay
+# within the macro's height (clk_rib_5_1, three taps below the macro and
+# one above), whose way therefore crosses no macro edge to edge and is
+# placed as any other rib net's.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc crossed_macro {x y0 y1} {
+    global macro_boxes
+    set low [expr {min($y0, $y1)}]
+    set high [expr {max($y0, $y1)}]
+    foreach box $macro_boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$x > $box_x0 && $x < $box_x1 && $low < $box_y0 && $high > $box_y1} {
+            return $box
+        }
+    }
+    return {}
+}
+set macro_side_gap [expr {round(($macro_halo + 10.0) * $units)}]
+set side_turn 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set rib_repeater_cap 0.17e-12
 set rib_repeater_count 0
+set crossing_count 0
 foreach driver $rib_drivers {
     set net [output_net $driver]
-    if {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] < $rib_repeater_cap} {
-        continue
-    }
     set taps [input_pins $net ""]
-    set repeater [new_driver clkbuf_16 "[$driver getName]_far"]
-    move_pins $taps [output_net $repeater]
-    [$repeater findITerm A] connect $net
     lassign [centre_of $driver] x y
     set sum_y 0
     foreach tap $taps {
         incr sum_y [lindex $tap 2]
     }
-    place_cell $repeater $x [expr {($y + $sum_y / [llength $taps]) / 2}]
+    set taps_y [expr {$sum_y / [llength $taps]}]
+    set crossed [crossed_macro $x $y $taps_y]
+    if {[llength $crossed] == 0
+        && [[get_nets [$net getName]] capacitance [sta::cmd_scene] max] < $rib_repeater_cap} {
+        continue
+    }
+    set repeater [new_driver clkbuf_16 "[$driver getName]_far"]
+    move_pins $taps [output_net $repeater]
+    [$repeater findITerm A] connect $net
+    if {[llength $crossed] == 0} {
+        place_cell $repeater $x [expr {($y + $taps_y) / 2}]
+    } else {
+        lassign $crossed box_x0 box_y0 box_x1 box_y1
+        set west [expr {$x - $box_x0}]
+        set east [expr {$box_x1 - $x}]
+        if {abs($west - $east) < ($box_x1 - $box_x0) / 4} {
+            set to_west [expr {$side_turn % 2 == 0}]
+            incr side_turn
+        } else {
+            set to_west [expr {$west < $east}]
+        }
+        set side_x [expr {$to_west ? $box_x0 - $macro_side_gap - [[$repeater getMaster] getWidth] : $box_x1 + $macro_side_gap}]
+        # Halfway along the way: across to the side, along it, and across to
+        # the taps' centre
+        set sum_x 0
+        foreach tap $taps {
+            incr sum_x [lindex $tap 1]
+        }
+        set taps_x [expr {$sum_x / [llength $taps]}]
+        set across [expr {abs($side_x - $x)}]
+        set along [expr {abs($taps_y - $y)}]
+        set half [expr {($across + $along + abs($taps_x - $side_x)) / 2}]
+        set up [expr {$taps_y >= $y ? 1 : -1}]
+        if {$half <= $across} {
+            place_cell $repeater [expr {$x + ($side_x >= $x ? 1 : -1) * $half}] $y
+        } elseif {$half <= $across + $along} {
+            place_cell $repeater $side_x [expr {$y + $up * ($half - $across)}]
+        } else {
+            place_cell $repeater [expr {$side_x + ($taps_x >= $side_x ? 1 : -1) * ($half - $across - $along)}] $taps_y
+        }
+        incr crossing_count
+    }
     incr rib_repeater_count
 }
+puts "rib repeaters beside a macro that the rib crosses: $crossing_count"
 puts "clock trunk: $rib_count spine sections, [llength $rib_drivers] rib drivers and $rib_repeater_count rib repeaters, $tap_count taps over $sink_count sinks; $gate_count gates and $clone_count clones, $free_count free register buffers, $macro_count SRAM pin drivers"
 
 # RING CLOCK

@@ -352,11 +352,39 @@ foreach net $clock_candidates {
         lappend slow_clock_nets [list $rule $driver $loads]
     }
 }
+# A halfway point on a macro or its halo moves sideways to 20 um outside the
+# macro's nearer edge, as the clock tree stage places a rib repeater whose
+# rib crosses a macro: legalized onto the macro's far side, the repeater
+# would leave the net's crossing whole.
+proc beside_macro {x y} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set halo $::macro_halo
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {double([$box xMin]) / $units - $halo}]
+        set x1 [expr {double([$box xMax]) / $units + $halo}]
+        set y0 [expr {double([$box yMin]) / $units - $halo}]
+        set y1 [expr {double([$box yMax]) / $units + $halo}]
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set width [expr {double([[[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] getWidth]) / $units}]
+            if {$x - $x0 < $x1 - $x} {
+                return [list [expr {$x0 - 10.0 - $width}] $y]
+            }
+            return [list [expr {$x1 + 10.0}] $y]
+        }
+    }
+    return [list $x $y]
+}
 foreach entry $slow_clock_nets {
     lassign $entry rule driver loads
     lassign [centre $loads] x y
     set x [expr {([lindex $driver 0] + 0.5 * ($x - [lindex $driver 0])) / $units}]
     set y [expr {([lindex $driver 1] + 0.5 * ($y - [lindex $driver 1])) / $units}]
+    lassign [beside_macro $x $y] x y
     incr clock_repeater_count
     set name eco_clock_repeater_$clock_repeater_count
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [lmap load $loads {lindex $load 0}] \

@@ -5,9 +5,7 @@
 # (RSZ-0074); it has then named the net in treeless_nets.txt in its folder,
 # and it runs again from its input database, routing every net so named
 # globally again before its edits. Up to five runs; any other failure ends
-# the round at once. Then the clock nets with a pin over the clock-path slew
-# limit on the round's extraction are routed again (flow/clock_slew.tcl),
-# in up to two passes.
+# the round at once.
 set -u
 list="$BUILD_DIR/$ECO_STAGE/treeless_nets.txt"
 mkdir -p "$BUILD_DIR/$ECO_STAGE"
@@ -30,18 +28,3 @@ while :; do
     run=$((run + 1))
 done
 
-pass=1
-while :; do
-    echo "ECO round $ECO_STAGE: clock slew pass $pass"
-    "$@" flow/clock_slew.tcl
-    status=$?
-    if [ "$status" -ne 4 ]; then
-        exit "$status"
-    fi
-    if [ "$pass" -ge 2 ]; then
-        echo "ECO round $ECO_STAGE: clock pins still over the limit after $pass passes:"
-        cat "$BUILD_DIR/$ECO_STAGE/clock_slew_after.rpt"
-        exit 0
-    fi
-    pass=$((pass + 1))
-done
