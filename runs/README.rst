@@ -432,6 +432,26 @@ may hold them.
      - 
      - 
      - 
+   * - route-24b
+     - route-24's filled database, 4a3b475's ECO stage and sign-off from a clone of 4a3b475, four threads
+     - ECO stage and sign-off under way
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-25
+     - 9cc891d from a clean clone, eight threads (beside route-24b)
+     - clock tree, global route and route stage done (route stage: no clock pin over 0.5 ns on its own extraction, worst clk_tap_95/A 0.4835 ns; trunk share 86.98%); ECO stage and sign-off under way
+     - 
+     - 
+     - 
+     - 0 (global route)
+     - 
+     - 
+     - 
 
 Records:
 
@@ -504,4 +524,8 @@ Records:
   lose trunk wire, and two trials of the ECO stage on route-21's
   databases.
 * route_24.rst: route-24, the clock-path slew of the rib nets at the
-  slow corner after the route stage, and the first clock slew pass.
+  slow corner after the route stage, and the first clock slew pass;
+  route-24b, 4a3b475's ECO stage and sign-off on route-24's filled
+  database, read by scripts/clock_transition.tcl.
+* route_25.rst: route-25, the rib repeaters placed round the macros
+  that their ribs cross, why the rib 5 nets were slow, and the trials.

@@ -55,6 +55,10 @@ The same script, stopped before any routing, read the first round's own
 extraction on a copy of its database: 11 clock pins over 0.5 ns, worst
 clk_rib_5_7_far/A 0.605 ns (behind eco_clock_repeater_4),
 clk_rib_5_4_far/A 0.523 ns (behind eco_clock_repeater_1, with eight
-antenna diodes on the net) and clk_rib_5_9_far/A 0.511 ns. A repeater
-halfway along a single-load rib net leaves half the wire, and on met1 and
-met2 that half alone is over the limit.
+antenna diodes on the net) and clk_rib_5_9_far/A 0.511 ns. The nets
+over the limit were long rather than off the rule: after the route stage
+the nine rib 5 nets that cross the scratch SRAM were 1,191 to 3,488 um
+long for 470 to 597 um between their pins, 89% to 97% of it on met3 and
+met4 at the rule (clk_rib_5_5_net 3,488 um, 97.12%), because global
+routing took them round the macro rows (runs/route_25.rst). A repeater
+halfway along such a net leaves half of that length.

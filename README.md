@@ -17,24 +17,15 @@ build folder (runs/route_20.rst). Its sign-off read `SIGNOFF PASS dfb: 28 passed
 figure below, runs/signoff.csv and the hand-off views come from route-20
 unless a line names another run. Route-20 has no tag.
 
-The flow on main (ed02b2c) differs from route-20's after the clock tree
+The flow on main (9cc891d) differs from route-20's after the clock tree
 stage: the trunk nets' guides are moved to met3 and met4 after every
-global route, and the ECO stage keeps the cells that it does not change
-in place (below, under Closed). Its run, route-23 (`make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of ed02b2c with an
-empty build folder, runs/route_23.rst), read `SIGNOFF PASS dfb: 28
-passed`, but its own checks read clk skew 1.011 ns, insertion delay
-3.929 ns and trunk share 78.05%, each worse than the figure listed for
-it below, so it is not a run of record and no figure here comes from it
-unless a line names it. Since route-23 the ECO rounds also route again
-the signal nets that lie along the met3 and met4 runs of each trunk net
-that a round adds or changes (below, under Open), and after each round
-the clock nets with a pin over the constraints' 0.5 ns clock-path slew
-limit are routed again (flow/clock_slew.tcl). No full run of that flow
-exists. Route-24 (a clean clone of 4a3b475 through the route stage, then
-the ECO stage of 7291408, THREADS=12) stopped in its first round's clock
-slew pass on an error in that script, which is fixed on main and has not
-run since in a flow run (below, under Known issues).
+global route, the ECO rounds keep the cells that they do not change in
+place and route again the signal nets along each trunk net that a round
+adds or changes, and the clock tree stage places the rib repeater of
+each rib net that crosses a macro halfway along the way round it (below,
+under Closed). No finished sign-off run of this flow exists yet; its
+run, route-25, is under way (runs/route_25.rst). The earlier runs of the
+flow and what each showed are in runs/route_23.rst and runs/route_24.rst.
 
 The block is not signed off against the statement of work (sections 5
 and 7), which also asks that the project's own checks pass. Three of
@@ -140,7 +131,9 @@ Closed:
   Synthesis maps for area except the floating-point unit, placement
   repairs setup, scan is stitched by location, and the clock tree stage
   builds the designed trunk, spine, ribs and taps and gives the trunk
-  rule to every net traced from the clock ports. Global routing repairs
+  rule to every net traced from the clock ports. A rib net whose way to
+  its taps crosses a macro gets its rib repeater halfway along the way
+  round the macro. Global routing repairs
   slew, setup and hold, puts a delay cell wherever hold repair stops
   (RSZ-0064), and inserts antenna jumpers and diodes with a 30% margin.
   The route stage repairs antennas in up to three rounds. Every stage
@@ -156,7 +149,9 @@ Closed:
   cut apart. The first round puts repeaters on wires that the extraction
   shows slow, splits a clock gate whose output carries over 42 fF and
   puts a clkbuf_16 on a trunk net with a load over the 0.5 ns clock-path
-  slew limit. The second sets the clock tree's pads again on the
+  slew limit (beside a macro where its halfway point falls on one). It
+  also routes again the signal nets along the met3 and met4 runs of each
+  trunk net that a round adds or changes. The second sets the clock tree's pads again on the
   extracted arrivals (flow/clock_balance.tcl), and the third makes no
   clock edits, so that its hold repair sees every clock change routed.
   Each round repairs slew, setup and hold (hold margin 0.1 ns) and
@@ -192,27 +187,8 @@ Closed:
 Open (the own checks' rows of signoff/pending, and what sign-off does
 not judge):
 
-- The flow on main does not reach the listed clock figures. After
-  every global route from the global-route stage on (the stage itself,
-  each antenna repair and each ECO round), the guides of a trunk net
-  that run on met1 or met2 along more than one global-route cell are
-  moved to met3 and met4 (flow/corners.tcl, `lift_trunk_guides`). In
-  route-23 this raised the route stage's trunk share from route-20's
-  84.54% to 86.17%, but the ECO rounds took it to 78.05%: the detailed
-  router does not hold a net to its guides' layers, and each round
-  routes every trunk net again among the signal wires that it keeps,
-  so a trunk net whose met3 or met4 tracks those wires hold goes down
-  to met1 and met2 beside them (runs/route_23.rst). Route-23's latest
-  clk sinks sit behind the clock repeater of rib 5_7, whose net is
-  47.53% on the rule. The rounds now destroy the wires of the signal
-  nets whose met3 or met4 guides overlap a run of a trunk net that the
-  round adds or changes, so that the detailed router routes them
-  together. In a trial of the first round on route-21's databases this
-  took 755 signal nets and raised the trunk share after the round from
-  79.90% to 83.32% and the clock repeater nets from 41% to 81%; the
-  round took 2 h 13 min at three threads beside other runs, against
-  58 min at four without the step. In the balance round it takes 3,277
-  signal nets for 1,574 trunk nets. No full run of this flow exists.
+- The flow on main has no finished sign-off run yet, so it has not been
+  seen to reach the listed clock figures (route-25 is under way).
 - clk skew 1.060 ns and insertion delay 3.876 ns against 0.6 ns and
   3.5 ns. The latest sinks (load_factor and load_floor bits) sit behind the clock repeater that route-20's first ECO round put on rib 5_8, whose net that round's incremental route laid mostly on met1 and met2. By the plan's clock tree budget the grade's
   derates on five clkbuf_16 stages below any split take 0.35 to 0.44 ns
@@ -268,28 +244,24 @@ to 1.0 ns at the slow one, but not clock paths to the SDC's 0.5 ns.
 | dfb:electrical:slew/func/ss_100C_1v60 | 0.5 ns on clock paths | 4 pins over, worst clk_rib_5_7_far/A 0.6505 ns, clk_rib_5_4_far/A 0.5276 ns | `make signoff` from a clean checkout of 4a3b475 (its records are not kept here) |
 | dfb:electrical:slew/shift/ss_100C_1v60 | 0.5 ns on clock paths | the same 4 pins and figures | the same run |
 
-- The pins are the inputs of the rib repeaters that the clock tree stage
-  puts halfway along long rib nets, under the die centre. Route-24's
-  route stage (flow extraction, slow corner) had 31 clock pins on 8 rib
-  nets over 0.5 ns, worst clk_rib_5_5_far/A 1.158 ns and
-  clk_rib_5_4_far/A 1.133 ns, each net laid largely on met1 and met2. The
-  first ECO round puts clock repeaters on such nets. After route-24's
-  first round (its extraction, read by the same script without routing)
-  11 clock pins were still over, worst clk_rib_5_7_far/A 0.605 ns behind
-  eco_clock_repeater_4, clk_rib_5_4_far/A 0.523 ns and clk_rib_5_9_far/A
-  0.511 ns, the pins of the table above. The later rounds
-  route every trunk net again among the signal wires that they keep, so
-  a rib net can go over the limit again after the last repeater.
-- The flow on main routes such nets again after every round
-  (flow/clock_slew.tcl, up to two passes). On route-24's route-stage
-  database, one pass took 8 clock nets and 1,025 signal nets along their
-  runs. Its detailed route went from 18,207 violations to one in 51
-  iterations over three and a half hours at three threads beside
-  route-24's ECO stage, and was stopped there, so no figure after it
-  exists. A pass of that cost in every round does not fit a flow run, and
-  the pass has not been seen to lower a slew. Route-20,
-  the run of record, was not read against this limit, and its databases
-  were not kept.
+- The pins are the inputs of rib repeaters under the die centre. Rib 5
+  runs over the scratch SRAM, and on 4a3b475's flow its nine rib nets to
+  taps beyond the macro were routed round the macro rows: on route-24's
+  route stage they were 1,191 to 3,488 um long for 470 to 597 um between
+  their pins, 89% to 97% of it on met3 and met4 at the rule, and 31
+  clock pins on 8 of them were over 0.5 ns on the stage's own extraction
+  (worst clk_rib_5_5_far/A 1.158 ns). The flow on main places such a rib
+  net's repeater halfway along the way round the macro (flow/cts.tcl).
+  On route-25's route stage, by scripts/clock_transition.tcl on the
+  stage's own extraction, no clock pin was over 0.5 ns (worst
+  clk_tap_95/A 0.4835 ns) and the longest rib 5 net was 1,307 um. Until
+  a sign-off run of that flow reads its clock pins, the two items stay
+  listed with 4a3b475's figures.
+- scripts/clock_transition.tcl, run by `make signoff`, reads every clock
+  pin at the slow corner on sign-off's parasitics in both modes against
+  0.5 ns and names each pin over. flow/clock_slew.tcl, which routed such
+  nets again after each ECO round, is out of the flow and runs at
+  251d832.
 - Other things the bench cannot show: the solver's extra reads of the
   closed covariance bank (a read enable of load_valid alone) change only
   the SRAM's pins and the held word, never a port, and SOLVE_CYCLES after
