@@ -434,7 +434,7 @@ may hold them.
      - 
    * - route-24b
      - route-24's filled database, 4a3b475's ECO stage and sign-off from a clone of 4a3b475, four threads
-     - ECO stage and sign-off under way
+     - SIGNOFF PASS (29 passed); own checks clk skew 0.967 ns, insertion 3.804 ns, trunk share 81.99%; scripts/clock_transition.tcl: 4 clock pins over 0.5 ns in each mode, worst clk_rib_5_7_far/A 0.6505 ns
      - 
      - 
      - 
@@ -444,14 +444,14 @@ may hold them.
      - 
    * - route-25
      - 9cc891d from a clean clone, eight threads (beside route-24b)
-     - clock tree, global route and route stage done (route stage: no clock pin over 0.5 ns on its own extraction, worst clk_tap_95/A 0.4835 ns; trunk share 86.98%); ECO stage and sign-off under way
-     - 
-     - 
-     - 
+     - rib repeaters placed round the macros that their ribs cross; SIGNOFF PASS (28 passed); run of record; own checks clk skew 0.855 ns, insertion 3.607 ns, trunk share 82.32% (route stage 86.98%), each within its listed figure; clock pins over 0.5 ns at the slow corner: 2 in each mode (worst clk_tap_182/A 0.5095 ns)
+     - +0.066
+     - 0.000
+     - +0.097 (fast corner, both modes)
      - 0 (global route)
-     - 
-     - 
-     - 
+     - 0
+     - 66,395
+     - 0.659
 
 Records:
 

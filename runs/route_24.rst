@@ -62,3 +62,33 @@ long for 470 to 597 um between their pins, 89% to 97% of it on met3 and
 met4 at the rule (clk_rib_5_5_net 3,488 um, 97.12%), because global
 routing took them round the macro rows (runs/route_25.rst). A repeater
 halfway along such a net leaves half of that length.
+
+Route-24b
+---------
+
+Route-24b is ``make signoff THREADS=4`` from a clone of 4a3b475 whose
+build folder was a copy of route-24's up to the filled database, so make
+started at the ECO stage's extraction and ran 4a3b475's ECO stage and
+sign-off, beside route-25. It gives a database of 4a3b475's flow on
+which to read the clock pins.
+
+ECO rounds (four threads, beside other runs): first 4,360 s, after it
+setup 0.000 ns and hold +0.034 ns; second (balance) 6,455 s, clk group
+arrivals 2.587 to 3.958 ns before and 3.379 to 3.762 ns predicted, 1,031
+pads added and 155 taken out, after it setup -0.107 ns; last 2,417 s,
+after it setup -0.154 ns, hold +0.088 ns; one further round 1,474 s,
+after it setup 0.000 ns, hold +0.098 ns.
+
+Sign-off: ``SIGNOFF PASS dfb: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults``. Own checks: clk insertion 3.804 ns, skew
+0.967 ns (latest sink u_solver.u_factor.g_word[49].value[19] at 3.804 ns,
+capture u_solver.operand_a[22] at 2.837 ns), ring_clk insertion
+2.483 ns, skew 0.449 ns, trunk share 81.99%, scan shift passed.
+
+scripts/clock_transition.tcl on its ECO database and sign-off's
+slow-corner SPEF (runs/route_24/clock_transition_24b.txt) failed with
+four pins over 0.5 ns in each mode: clk_rib_5_7_far/A 0.6505 ns,
+clk_rib_5_4_far/A 0.5276 ns, clk_rib_5_9_far/A 0.5235 ns and
+clk_rib_5_5_far/A 0.5010 ns, the pins and figures of
+dfb:electrical:slew/func/ss_100C_1v60 and
+dfb:electrical:slew/shift/ss_100C_1v60.

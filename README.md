@@ -7,39 +7,33 @@ covariance from every fourth cell, and solves new MVDR weights in FP32
 between CPIs. It is one flat sky130hd block with nine SRAM macros,
 closed at 75 MHz at an end-of-life timing grade.
 
-![layout after the ECO stage](runs/route_20/dfb_eco.png)
+![layout after the ECO stage](runs/route_25/dfb_eco.png)
 
 ## Status
 
-The run of record is route-20, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean clone of 374fc9e with an empty
-build folder (runs/route_20.rst). Its sign-off read `SIGNOFF PASS dfb: 28 passed`. Every
-figure below, runs/signoff.csv and the hand-off views come from route-20
-unless a line names another run. Route-20 has no tag.
-
-The flow on main (9cc891d) differs from route-20's after the clock tree
-stage: the trunk nets' guides are moved to met3 and met4 after every
-global route, the ECO rounds keep the cells that they do not change in
-place and route again the signal nets along each trunk net that a round
-adds or changes, and the clock tree stage places the rib repeater of
-each rib net that crosses a macro halfway along the way round it (below,
-under Closed). No finished sign-off run of this flow exists yet; its
-run, route-25, is under way (runs/route_25.rst). The earlier runs of the
-flow and what each showed are in runs/route_23.rst and runs/route_24.rst.
+The run of record is route-25, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone of 9cc891d with an empty
+build folder (runs/route_25.rst). Its sign-off read `SIGNOFF PASS dfb: 28
+passed`. Every figure below, runs/signoff.csv and the hand-off views come
+from route-25 unless a line names another run. Route-25 has no tag. The
+flow at 9cc891d is the flow on main; later commits change records and
+documents only.
 
 The block is not signed off against the statement of work (sections 5
-and 7), which also asks that the project's own checks pass. Three of
-them miss their limits. Each stays in signoff/pending with route-20's
-figure and what limits it, so `make signoff` exits non-zero.
+and 7), which also asks that the project's own checks pass. Four of
+them miss their limits. The clock figures stay in signoff/pending with
+route-25's figure and what limits them, so `make signoff` exits
+non-zero; the clock-pin transition is listed under Known issues.
 
-| own check | limit | route-20 | listed figure |
+| own check | limit | route-25 | listed figure |
 |---|---|---|---|
-| clk skew (scripts/clock_skew.tcl) | 0.6 ns | 1.060 ns | at most 0.896 ns |
-| clk insertion delay (scripts/clock_skew.tcl) | 3.5 ns | 3.876 ns | at most 3.869 ns |
-| clock trunk wire under the double-width rule (scripts/trunk_rule.tcl) | 100% | 75.62% | at least 78.90% |
+| clk skew (scripts/clock_skew.tcl) | 0.6 ns | 0.855 ns | at most 0.896 ns |
+| clk insertion delay (scripts/clock_skew.tcl) | 3.5 ns | 3.607 ns | at most 3.869 ns |
+| clock trunk wire under the double-width rule (scripts/trunk_rule.tcl) | 100% | 82.32% | at least 78.90% |
+| clock-pin transition, slow corner, both modes (scripts/clock_transition.tcl) | 0.5 ns | 2 pins over, worst clk_tap_182/A 0.5095 ns | Known issues |
 
-ring_clk meets both clock limits (0.469 ns and 2.491 ns). The scan
-shift simulation, the third own check, passes.
+ring_clk meets both clock limits (0.448 ns and 2.542 ns). The scan
+shift simulation, the fifth own check, passes.
 
 The grade (constraints/grade.tcl) gives the SRAMs, which have a typical
 view only, the 10% OCV of a typical-only instance at every corner. At
@@ -52,32 +46,32 @@ layout has been signed off under the present one.
 
 ## Targets
 
-Bench figures are from the workload run of route-20's sign-off run.
+Bench figures are from the workload run of route-25's sign-off run.
 
-| target (statement of work, section 5) | limit | route-20 |
+| target (statement of work, section 5) | limit | route-25 |
 |---|---|---|
-| setup slack, func, slow corner | >= 0 ns | +0.007 ns |
-| hold slack, func and shift, every corner | >= 0 ns | +0.091 ns (fast corner, the worst of both modes and all corners), reset removal met |
-| setup slack, shift | >= 0 ns | +13.391 ns |
-| clock skew | <= 0.6 ns | clk 1.060 ns (missed), ring_clk 0.469 ns |
-| insertion delay | <= 3.5 ns | clk 3.876 ns (missed), ring_clk 2.491 ns |
+| setup slack, func, slow corner | >= 0 ns | +0.066 ns |
+| hold slack, func and shift, every corner | >= 0 ns | +0.097 ns (fast corner, the worst of both modes and all corners), reset removal met |
+| setup slack, shift | >= 0 ns | +13.413 ns |
+| clock skew | <= 0.6 ns | clk 0.855 ns (missed), ring_clk 0.448 ns |
+| insertion delay | <= 3.5 ns | clk 3.607 ns (missed), ring_clk 2.542 ns |
 | transition, data | 1.0 ns | no pin over |
 | capacitance | Liberty | no pin over |
-| transition, clock | 0.5 ns, sign-off 150 ps at typical | 128.9 ps at typical at most; not read against 0.5 ns at the slow corner on route-20 (see Known issues) |
-| clock trunks under the double-width rule | 100% | 75.62% of the trunk length (missed) |
+| transition, clock | 0.5 ns, sign-off 150 ps at typical | 132.9 ps at typical at most (sign-off); at the slow corner 2 pins over 0.5 ns in both modes, worst clk_tap_182/A 0.5095 ns (missed, see Known issues) |
+| clock trunks under the double-width rule | 100% | 82.32% of the trunk length (missed) |
 | antenna | no violation | none |
 | cycles per range cell | <= 32 | 32 |
 | latency, last beat to last output | <= 48 cycles | 26 |
 | solve cycles per region | <= 6,144 | 3,621 |
-| utilization | 46% | 47.9% routed |
+| utilization | 46% | 48.0% routed |
 | die area | the frozen outline, 6.7688 mm2 | 3283.02 x 2061.76 um, met |
-| static IR drop per rail | <= 3% | 0.49% |
+| static IR drop per rail | <= 3% | 0.50% |
 | DRC and LVS | clean | no DRC error, LVS clean |
 
 Skew is that of scripts/clock_skew.tcl over pairs of register, latch
 and macro clock pins joined by a data path, on sign-off's slow-corner
 parasitics. The worst gate-enable pair is reported beside it (clk
-1.222 ns at 5.102 ns of gating slack). The trunk share is
+1.169 ns at 6.036 ns of gating slack). The trunk share is
 that of scripts/trunk_rule.tcl (doc/trunk_rule.rst).
 
 ## Size
@@ -92,12 +86,14 @@ area (flow/synth.tcl), and gives 42,627 cells, 2,677 of them buffers and
 inverters. Placement repairs setup on placed wires, so only the paths
 that need it are sized up and buffered.
 
-Route-20's placed design holds 66,001 cells as sign-off counts them
-(taps and fill left out). By scripts/cell_classes.tcl they are
-42,273 synthesized cells, 9,945 placement and repair buffers and other flow cells, 7,696 antenna diodes, 4,758 clock tree cells, 1,280 hold cells and 49 tie cells. Standard-cell area is 0.655 mm2, with 3.78 m of wire and
-499,693 vias. Power on the workload is 152.4 mW, 108.2 mW of it
-in the SRAMs and 29.3 mW in the clock network. Nothing was padded
-or cut to meet the estimate.
+Route-25's placed design holds 66,395 cells as sign-off counts them
+(taps and fill left out). By scripts/cell_classes.tcl they are 42,273
+synthesized cells, 9,988 placement and repair buffers and other flow
+cells, 7,444 antenna diodes, 5,308 clock tree cells, 1,333 hold cells
+and 49 tie cells. Standard-cell area is 0.659 mm2, with 3.79 m of wire
+and 498,404 vias. Power on the workload is 154.5 mW, 108.2 mW of it in
+the SRAMs and 31.4 mW in the clock network. Nothing was padded or cut
+to meet the estimate.
 
 Four lanes are synthesized only (53,336 cells, `make synth-lanes4`). No
 four-lane layout and no top-level bench run of four lanes exists.
@@ -121,12 +117,11 @@ Closed:
 - Bit-exact reference model and the fourteen test cases it writes.
 - RTL of every unit at full size, with clock gates, wrappers and scan
   ports.
-- Testbench. Every bench run passes on the RTL, coverage passes (98.6%
-  of lines, 96.9% of branches) and every drawn mutant is caught (30 of
-  30, 20 of 20): sign-off's bench, coverage and mutants checks on the
-  commit that brought the bench's check that SOLVE_CYCLES reads 64 after
-  power-on. With that check in, the bench has not yet been run on the
-  netlists (gatesim); the layout's next sign-off run does so.
+- Testbench. Every bench run passes on the RTL and on the synthesized
+  and final netlists (gatesim), coverage passes (98.6% of lines, 96.9%
+  of branches) and every drawn mutant is caught (30 of 30, 20 of 20),
+  with the bench's check that SOLVE_CYCLES reads 64 after power-on
+  (route-25's sign-off run).
 - Flow from synthesis to GDS, each stage a script with its database.
   Synthesis maps for area except the floating-point unit, placement
   repairs setup, scan is stitched by location, and the clock tree stage
@@ -159,22 +154,26 @@ Closed:
   reads negative setup or hold (flow/eco_extra.sh). A round moves only
   the cells that it adds or resizes, and taps and macros stay fixed
   (no tap moved in route-23's three rounds).
-- Route-20 passes every sign-off check: setup, hold and reset removal
-  in both modes at every corner, data and clock slew, capacitance, the
-  die-area goal, equivalence, RTL match, structure, crossings,
-  placement, grid, routing, antenna, power, IR drop, DRC and LVS. The
-  scan shift simulation passes on the ECO stage's netlist. The lock
-  check does not apply in a clone without the locked limits beside it,
-  and the committed limits compare equal to the lock in the working
-  checkout (`signoff run --only lock`, PASS).
-- Hand-off views from route-20 by `make views`: a Liberty model and a SPEF
-  at each corner (each corner in a session of its own), the LEF
+- Route-25 passes every sign-off check: setup, hold and reset removal
+  in both modes at every corner, data and clock slew as sign-off holds
+  them, capacitance, the die-area goal, equivalence, RTL match,
+  structure, crossings, placement, grid, routing, antenna, power, IR
+  drop, DRC and LVS, and the bench on both netlists (gatesim). The scan
+  shift simulation passes on the ECO stage's netlist. The lock check
+  does not apply in a clone without the locked limits beside it, and the
+  committed limits compare equal to the lock in the working checkout
+  (`signoff run --only lock`, PASS).
+- Hand-off views from route-25 by `make views`: a Liberty model and a
+  SPEF at each corner (each corner in a session of its own), the LEF
   abstract, the SDC of both modes, the GDS and the netlist with and
   without supply pins. `make views-check` reads them back and passed
-  (the LEF matches the die and its 214 pins, both netlists match the layout's 66,010 instances, every driven net of each SPEF is annotated, and filt_valid's arc in each model is within 0.1 ps of the block timed the same way). The models carry no grade derates, which a parent applies
-  (doc/integration.rst). Sign-off does not judge the views.
-- CI (`.ci/run`) from a clean clone of 78e7af0: "6 passed, 0 failed" in
-  1,025 s at THREADS=4.
+  (the LEF matches the die and its 214 pins, both netlists match the
+  layout's 66,404 instances, every driven net of each SPEF is annotated,
+  and filt_valid's arc in each model is within 0.1 ps of the block timed
+  the same way). The models carry no grade derates, which a parent
+  applies (doc/integration.rst). Sign-off does not judge the views.
+- CI (`.ci/run`) from a clean clone of ddba3e4: "6 passed, 0 failed" in
+  about 13 minutes at THREADS=4.
 - Scripts beside the flow, which the flow does not call, each seen to
   fail on a bad input: scripts/trunk_wire_diff.tcl (every ruled net's
   rule and wire between two databases), scripts/power_units.py
@@ -187,15 +186,17 @@ Closed:
 Open (the own checks' rows of signoff/pending, and what sign-off does
 not judge):
 
-- The flow on main has no finished sign-off run yet, so it has not been
-  seen to reach the listed clock figures (route-25 is under way).
-- clk skew 1.060 ns and insertion delay 3.876 ns against 0.6 ns and
-  3.5 ns. The latest sinks (load_factor and load_floor bits) sit behind the clock repeater that route-20's first ECO round put on rib 5_8, whose net that round's incremental route laid mostly on met1 and met2. By the plan's clock tree budget the grade's
-  derates on five clkbuf_16 stages below any split take 0.35 to 0.44 ns
-  of the 0.6 ns, each stage takes 0.45 to 0.6 ns at the slow corner, and
-  we see no tree that meets both limits with margin.
-- Trunk share 75.62% against 100%. On route-20 the first ECO round's clock repeater nets are 41% on the rule, and the second round's reroute of the taps' nets took them from 80% to 72%. See
-  doc/trunk_rule.rst.
+- clk skew 0.855 ns and insertion delay 3.607 ns against 0.6 ns and
+  3.5 ns. The latest sinks are set_bounds bits (3.607 ns), and the worst
+  pair launches at load_factor[17] (3.558 ns) and captures at
+  u_solver.operand_a[17] (2.703 ns). By the plan's clock tree budget the
+  grade's derates on five clkbuf_16 stages below any split take 0.35 to
+  0.44 ns of the 0.6 ns, each stage takes 0.45 to 0.6 ns at the slow
+  corner, and we see no tree that meets both limits with margin.
+- Trunk share 82.32% against 100%. The route stage leaves 86.98%; after
+  the ECO rounds 70% of the wire off the rule is the detailed router's
+  pin stubs of 5 to 20 um, most on the taps' nets (77.59% on the rule)
+  and on the nets of the balance's pads (18.56%). See doc/trunk_rule.rst.
 - Releases 1.0 and 1.1 have not been signed off under the present
   grade. Their routed databases were not kept.
 - The run records of route-19b name commit 80c3e59, which is not in
@@ -238,30 +239,34 @@ not judge):
 These break the constraints' limits although sign-off passes, since
 sign-off holds clock pins to 150 ps at the typical corner and every pin
 to 1.0 ns at the slow one, but not clock paths to the SDC's 0.5 ns.
+scripts/clock_transition.tcl, run by `make signoff`, reads every clock
+pin at the slow corner on sign-off's parasitics in both modes against
+0.5 ns and names each pin over.
 
 | item | limit | figure | run |
 |---|---|---|---|
-| dfb:electrical:slew/func/ss_100C_1v60 | 0.5 ns on clock paths | 4 pins over, worst clk_rib_5_7_far/A 0.6505 ns, clk_rib_5_4_far/A 0.5276 ns | `make signoff` from a clean checkout of 4a3b475 (its records are not kept here) |
-| dfb:electrical:slew/shift/ss_100C_1v60 | 0.5 ns on clock paths | the same 4 pins and figures | the same run |
+| dfb:electrical:slew/func/ss_100C_1v60 | 0.5 ns on clock paths | 2 pins over, clk_tap_182/A 0.5095 ns, clk_tap_183/A 0.5094 ns | route-25 |
+| dfb:electrical:slew/shift/ss_100C_1v60 | 0.5 ns on clock paths | the same 2 pins and figures | route-25 |
 
-- The pins are the inputs of rib repeaters under the die centre. Rib 5
-  runs over the scratch SRAM, and on 4a3b475's flow its nine rib nets to
-  taps beyond the macro were routed round the macro rows: on route-24's
-  route stage they were 1,191 to 3,488 um long for 470 to 597 um between
-  their pins, 89% to 97% of it on met3 and met4 at the rule, and 31
-  clock pins on 8 of them were over 0.5 ns on the stage's own extraction
-  (worst clk_rib_5_5_far/A 1.158 ns). The flow on main places such a rib
-  net's repeater halfway along the way round the macro (flow/cts.tcl).
-  On route-25's route stage, by scripts/clock_transition.tcl on the
-  stage's own extraction, no clock pin was over 0.5 ns (worst
-  clk_tap_95/A 0.4835 ns) and the longest rib 5 net was 1,307 um. Until
-  a sign-off run of that flow reads its clock pins, the two items stay
-  listed with 4a3b475's figures.
-- scripts/clock_transition.tcl, run by `make signoff`, reads every clock
-  pin at the slow corner on sign-off's parasitics in both modes against
-  0.5 ns and names each pin over. flow/clock_slew.tcl, which routed such
-  nets again after each ECO round, is out of the flow and runs at
-  251d832.
+- Both pins are taps above the weight0 SRAM on clk_rib_6_10_far_net,
+  whose rib repeater stands below the macro (y 1,245 um) and whose taps
+  lie on both sides of it, so that their centre is within the macro's
+  height. The clock tree stage places a rib repeater round a macro only
+  where the rib's way crosses the macro edge to edge, and this group's
+  repeater stands as any other's. The net is 1,355 um long on route-25's
+  route stage for 764 um between its pins.
+- On 4a3b475's flow the same check read four pins over in each mode
+  (clk_rib_5_7_far/A 0.6505 ns, clk_rib_5_4_far/A 0.5276 ns,
+  clk_rib_5_9_far/A 0.5235 ns, clk_rib_5_5_far/A 0.5010 ns; route-24b,
+  runs/route_24.rst): rib 5 runs over the scratch SRAM, and its nine rib
+  nets to taps beyond the macro were routed round the macro rows, 1,191
+  to 3,488 um long for 470 to 597 um between their pins and 89% to 97%
+  on met3 and met4 at the rule. The flow on main places such a rib net's
+  repeater halfway along the way round the macro (flow/cts.tcl); on
+  route-25 the longest rib 5 net was 1,307 um after the route stage, and
+  no rib 5 pin is over.
+- flow/clock_slew.tcl, which routed slow clock nets again after each ECO
+  round, is out of the flow and runs at 251d832.
 - Other things the bench cannot show: the solver's extra reads of the
   closed covariance bank (a read enable of load_valid alone) change only
   the SRAM's pins and the held word, never a port, and SOLVE_CYCLES after
