@@ -308,10 +308,10 @@ dict for {rib pins} $rib_pins {
 #
 # A rib net whose way from its driver up or down the rib to its taps' centre
 # crosses a macro from edge to edge always gets the repeater, and the way goes round the
-# macro: across to 20 um outside its edge nearer the rib (the edges in turn
-# where the rib runs within a quarter of the macro's width of its middle),
-# along that edge, and across to the taps' centre. The repeater stands
-# halfway along it. On route-24 the nine rib 5 nets that
+# macro: across to 20 um outside its edge on the side of the shorter way
+# (the edges in turn where the two ways differ by less than 20 um), along
+# that edge, and across to the taps' centre. The repeater stands halfway
+# along it. On route-24 the nine rib 5 nets that
 # cross the scratch macro had their repeaters, or their taps, just beyond it,
 # in the band between the macro and the north row, whose met3 and met4 carry
 # the SRAM pins' wires. Global routing took them round the macro rows: met3 and
@@ -322,8 +322,36 @@ dict for {rib pins} $rib_pins {
 # way. In a trial on route-24's scan database the longest met3 and met4
 # guide runs of those nets came to 2,167 um where a group's taps' centre lay
 # within the macro's height (clk_rib_5_1, three taps below the macro and
-# one above), whose way therefore crosses no macro edge to edge and is
-# placed as any other rib net's.
+# one above).
+#
+# So a group whose taps lie on both sides of a macro that its rib crosses
+# gets two repeaters, one for the taps beyond the macro, placed round it as
+# above, and one for the rest, placed halfway to their centre; the rib
+# driver drives both, and every tap of the group stays one repeater below
+# it. Route-25 had one repeater for each such group, halfway to the centre
+# of all its taps: the weight0 group clk_rib_6_10 (two taps below the macro
+# and two above) routed to 0.261 pF on its repeater's net, and its taps
+# above the macro read 0.5095 ns at the slow corner, the only clock pins
+# over 0.5 ns; the six other groups of that kind came to 0.12 to 0.24 pF.
+# The taps are legalized first, so that the test reads where each one
+# stands: a tap placed at its registers' centroid can lie on a macro and
+# move past its edge (in a trial of this rule on taps not yet legalized,
+# a clk_rib_7_6 tap that stood 11 um above weight0 once legalized was
+# counted on the near side, and the groups of clk_rib_7_0 and clk_rib_10_0,
+# each with a tap below the south macro row, were not split).
+#
+# The side of the shorter way sends each net into the band above scratch
+# from the end nearer its taps. With the sides taken in turn wherever the
+# rib ran within a quarter of the macro's width of its middle, as on
+# route-25, the global-route trials of the split on route-25's scan
+# database had nets cross that band from end to end, and global routing
+# took some of them round a north macro: clk_rib_5_1's one tap beyond
+# scratch, 19 um above its north edge and east of the rib, reached from
+# the west side, had guides of 2,912 um on met3 and met4 round cov1; with
+# that group's side chosen by the shorter way, clk_rib_5_3_far_net and
+# clk_rib_5_5_far_net, whose taps lie west of the rib and whose repeaters
+# stood east of scratch, had 2,891 and 2,836 um round weight0.
+detailed_placement
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -345,64 +373,84 @@ proc crossed_macro {x y0 y1} {
 }
 set macro_side_gap [expr {round(($macro_halo + 10.0) * $units)}]
 set side_turn 0
+set side_tie [expr {round(20.0 * $units)}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set rib_repeater_cap 0.17e-12
 set rib_repeater_count 0
 set crossing_count 0
+set split_count 0
 foreach driver $rib_drivers {
     set net [output_net $driver]
     set taps [input_pins $net ""]
     lassign [centre_of $driver] x y
-    set sum_y 0
+    set beyond {}
+    set short {}
     foreach tap $taps {
-        incr sum_y [lindex $tap 2]
+        if {[llength [crossed_macro $x $y [lindex $tap 2]]] > 0} {
+            lappend beyond $tap
+        } else {
+            lappend short $tap
+        }
     }
-    set taps_y [expr {$sum_y / [llength $taps]}]
-    set crossed [crossed_macro $x $y $taps_y]
-    if {[llength $crossed] == 0
-        && [[get_nets [$net getName]] capacitance [sta::cmd_scene] max] < $rib_repeater_cap} {
-        continue
-    }
-    set repeater [new_driver clkbuf_16 "[$driver getName]_far"]
-    move_pins $taps [output_net $repeater]
-    [$repeater findITerm A] connect $net
-    if {[llength $crossed] == 0} {
-        place_cell $repeater $x [expr {($y + $taps_y) / 2}]
+    if {[llength $beyond] > 0 && [llength $short] > 0} {
+        set parts [list [list $short _near] [list $beyond _far]]
+        incr split_count
     } else {
-        lassign $crossed box_x0 box_y0 box_x1 box_y1
-        set west [expr {$x - $box_x0}]
-        set east [expr {$box_x1 - $x}]
-        if {abs($west - $east) < ($box_x1 - $box_x0) / 4} {
-            set to_west [expr {$side_turn % 2 == 0}]
-            incr side_turn
-        } else {
-            set to_west [expr {$west < $east}]
-        }
-        set side_x [expr {$to_west ? $box_x0 - $macro_side_gap - [[$repeater getMaster] getWidth] : $box_x1 + $macro_side_gap}]
-        # Halfway along the way: across to the side, along it, and across to
-        # the taps' centre
-        set sum_x 0
-        foreach tap $taps {
-            incr sum_x [lindex $tap 1]
-        }
-        set taps_x [expr {$sum_x / [llength $taps]}]
-        set across [expr {abs($side_x - $x)}]
-        set along [expr {abs($taps_y - $y)}]
-        set half [expr {($across + $along + abs($taps_x - $side_x)) / 2}]
-        set up [expr {$taps_y >= $y ? 1 : -1}]
-        if {$half <= $across} {
-            place_cell $repeater [expr {$x + ($side_x >= $x ? 1 : -1) * $half}] $y
-        } elseif {$half <= $across + $along} {
-            place_cell $repeater $side_x [expr {$y + $up * ($half - $across)}]
-        } else {
-            place_cell $repeater [expr {$side_x + ($taps_x >= $side_x ? 1 : -1) * ($half - $across - $along)}] $taps_y
-        }
-        incr crossing_count
+        set parts [list [list $taps _far]]
     }
-    incr rib_repeater_count
+    foreach part $parts {
+        lassign $part taps suffix
+        set sum_y 0
+        foreach tap $taps {
+            incr sum_y [lindex $tap 2]
+        }
+        set taps_y [expr {$sum_y / [llength $taps]}]
+        set crossed [crossed_macro $x $y $taps_y]
+        if {[llength $parts] == 1 && [llength $crossed] == 0
+            && [[get_nets [$net getName]] capacitance [sta::cmd_scene] max] < $rib_repeater_cap} {
+            continue
+        }
+        set repeater [new_driver clkbuf_16 "[$driver getName]$suffix"]
+        move_pins $taps [output_net $repeater]
+        [$repeater findITerm A] connect $net
+        if {[llength $crossed] == 0} {
+            place_cell $repeater $x [expr {($y + $taps_y) / 2}]
+        } else {
+            lassign $crossed box_x0 box_y0 box_x1 box_y1
+            set sum_x 0
+            foreach tap $taps {
+                incr sum_x [lindex $tap 1]
+            }
+            set taps_x [expr {$sum_x / [llength $taps]}]
+            set west [expr {$x - $box_x0 + abs($taps_x - $box_x0)}]
+            set east [expr {$box_x1 - $x + abs($box_x1 - $taps_x)}]
+            if {abs($west - $east) < $side_tie} {
+                set to_west [expr {$side_turn % 2 == 0}]
+                incr side_turn
+            } else {
+                set to_west [expr {$west < $east}]
+            }
+            set side_x [expr {$to_west ? $box_x0 - $macro_side_gap - [[$repeater getMaster] getWidth] : $box_x1 + $macro_side_gap}]
+            # Halfway along the way: across to the side, along it, and across
+            # to the taps' centre
+            set across [expr {abs($side_x - $x)}]
+            set along [expr {abs($taps_y - $y)}]
+            set half [expr {($across + $along + abs($taps_x - $side_x)) / 2}]
+            set up [expr {$taps_y >= $y ? 1 : -1}]
+            if {$half <= $across} {
+                place_cell $repeater [expr {$x + ($side_x >= $x ? 1 : -1) * $half}] $y
+            } elseif {$half <= $across + $along} {
+                place_cell $repeater $side_x [expr {$y + $up * ($half - $across)}]
+            } else {
+                place_cell $repeater [expr {$side_x + ($taps_x >= $side_x ? 1 : -1) * ($half - $across - $along)}] $taps_y
+            }
+            incr crossing_count
+        }
+        incr rib_repeater_count
+    }
 }
-puts "rib repeaters beside a macro that the rib crosses: $crossing_count"
+puts "rib repeaters beside a macro that the rib crosses: $crossing_count; groups with taps on both sides of such a macro: $split_count"
 puts "clock trunk: $rib_count spine sections, [llength $rib_drivers] rib drivers and $rib_repeater_count rib repeaters, $tap_count taps over $sink_count sinks; $gate_count gates and $clone_count clones, $free_count free register buffers, $macro_count SRAM pin drivers"
 
 # RING CLOCK

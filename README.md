@@ -128,7 +128,8 @@ Closed:
   builds the designed trunk, spine, ribs and taps and gives the trunk
   rule to every net traced from the clock ports. A rib net whose way to
   its taps crosses a macro gets its rib repeater halfway along the way
-  round the macro. Global routing repairs
+  round the macro, and a group with taps on both sides of such a macro
+  gets two rib repeaters, one for each side. Global routing repairs
   slew, setup and hold, puts a delay cell wherever hold repair stops
   (RSZ-0064), and inserts antenna jumpers and diodes with a 30% margin.
   The route stage repairs antennas in up to three rounds. Every stage
@@ -251,10 +252,13 @@ pin at the slow corner on sign-off's parasitics in both modes against
 - Both pins are taps above the weight0 SRAM on clk_rib_6_10_far_net,
   whose rib repeater stands below the macro (y 1,245 um) and whose taps
   lie on both sides of it, so that their centre is within the macro's
-  height. The clock tree stage places a rib repeater round a macro only
-  where the rib's way crosses the macro edge to edge, and this group's
-  repeater stands as any other's. The net is 1,355 um long on route-25's
-  route stage for 764 um between its pins.
+  height. Route-25's flow (9cc891d) placed a rib repeater round a macro
+  only where the rib's way crosses the macro edge to edge, and this
+  group's one repeater stood as any other's. The net is 1,355 um long on
+  route-25's route stage for 764 um between its pins, and 0.261 pF at
+  the slow corner. The flow on main gives such a group two rib
+  repeaters, one for the taps beyond the macro and one for the rest; no
+  finished run has been made with it.
 - On 4a3b475's flow the same check read four pins over in each mode
   (clk_rib_5_7_far/A 0.6505 ns, clk_rib_5_4_far/A 0.5276 ns,
   clk_rib_5_9_far/A 0.5235 ns, clk_rib_5_5_far/A 0.5010 ns; route-24b,
