@@ -16,8 +16,9 @@ SIGNOFF_FLAGS=--record` from a clean clone of 9cc891d with an empty
 build folder (runs/route_25.rst). Its sign-off read `SIGNOFF PASS dfb: 28
 passed`. Every figure below, runs/signoff.csv and the hand-off views come
 from route-25 unless a line names another run. Route-25 has no tag. The
-flow at 9cc891d is the flow on main; later commits change records and
-documents only.
+flow on main changed after it at f35ffac, where the clock tree stage
+places rib repeaters differently (Known issues); no finished run of that
+flow exists yet, so every figure here is of 9cc891d's flow.
 
 The block is not signed off against the statement of work (sections 5
 and 7), which also asks that the project's own checks pass. Four of
