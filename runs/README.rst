@@ -444,7 +444,7 @@ may hold them.
      - 
    * - route-25
      - 9cc891d from a clean clone, eight threads (beside route-24b)
-     - rib repeaters placed round the macros that their ribs cross; SIGNOFF PASS (28 passed); run of record; own checks clk skew 0.855 ns, insertion 3.607 ns, trunk share 82.32% (route stage 86.98%), each within its listed figure; clock pins over 0.5 ns at the slow corner: 2 in each mode (worst clk_tap_182/A 0.5095 ns)
+     - rib repeaters placed round the macros that their ribs cross; SIGNOFF PASS (28 passed); the run of record until route-26; own checks clk skew 0.855 ns, insertion 3.607 ns, trunk share 82.32% (route stage 86.98%), each within its listed figure; clock pins over 0.5 ns at the slow corner: 2 in each mode (worst clk_tap_182/A 0.5095 ns)
      - +0.066
      - 0.000
      - +0.097 (fast corner, both modes)
@@ -452,6 +452,16 @@ may hold them.
      - 0
      - 66,395
      - 0.659
+   * - route-26
+     - f35ffac from a clean clone, eight threads
+     - two rib repeaters for a rib group on both sides of a macro, sides by the shorter way; SIGNOFF PASS (28 passed); run of record; own checks clk skew 0.781 ns, insertion 3.533 ns, trunk share 82.30% (route stage 85.56%), each within its listed figure; no clock pin over 0.5 ns at the slow corner in either mode (worst clk_tap_80/A 0.4267 ns)
+     - +0.087
+     - 0.000
+     - +0.098 (fast corner, both modes)
+     - 0 (global route)
+     - 0
+     - 66,430
+     - 0.660
 
 Records:
 
@@ -529,3 +539,6 @@ Records:
   database, read by scripts/clock_transition.tcl.
 * route_25.rst: route-25, the rib repeaters placed round the macros
   that their ribs cross, why the rib 5 nets were slow, and the trials.
+* route_26.rst: route-26, two rib repeaters for a rib group with taps on
+  both sides of a macro, why route-25's last two clock pins were slow,
+  and the trials of the sides.

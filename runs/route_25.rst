@@ -4,7 +4,7 @@ Route-25: rib repeaters round the macros that their ribs cross
 Route-25 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a
 clean clone of 9cc891d with an empty build folder, run beside the ECO
 stage of route-24b (four threads, runs/route_24.rst). It passed sign-off
-and is the run of record.
+and was the run of record until route-26 (runs/route_26.rst).
 
 Cause
 -----
