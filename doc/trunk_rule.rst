@@ -219,11 +219,11 @@ Where the wire off the rule lies
   clock repeater nets at 51.47% and the taps at 75.03%
   (runs/route_23.rst). The rounds now route again the signal nets
   along the met3 and met4 runs of each trunk net that they add or
-  change, with it. In route-25, the run of record, the route stage
-  reached 86.98% and the ECO rounds left 82.32%
-  (runs/route_25/trunk_rule.txt): 70% of the 22,967 um off the rule is
-  pin stubs, most on the taps' nets (77.59%) and on the 2,453 nets of
-  the balance's pads (18.56%). The tables above and below are route-20's.
+  change, with it. In route-26, the run of record, the route stage
+  reached 85.56% and the ECO rounds left 82.30%
+  (runs/route_26/trunk_rule.txt): 67% of the 23,414 um off the rule is
+  pin stubs, most on the taps' nets (78.55%) and on the 2,572 nets of
+  the balance's pads (22.45%). The tables above and below are route-20's.
 * The pin stubs are the detailed router's drops from the wide met3 wire
   to each pad's input in the rows around it, inside the pin's
   global-route cell, where the guides allow the lower layers.

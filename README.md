@@ -7,33 +7,31 @@ covariance from every fourth cell, and solves new MVDR weights in FP32
 between CPIs. It is one flat sky130hd block with nine SRAM macros,
 closed at 75 MHz at an end-of-life timing grade.
 
-![layout after the ECO stage](runs/route_25/dfb_eco.png)
+![layout after the ECO stage](runs/route_26/dfb_eco.png)
 
 ## Status
 
-The run of record is route-25, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean clone of 9cc891d with an empty
-build folder (runs/route_25.rst). Its sign-off read `SIGNOFF PASS dfb: 28
+The run of record is route-26, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone of f35ffac with an empty
+build folder (runs/route_26.rst). Its sign-off read `SIGNOFF PASS dfb: 28
 passed`. Every figure below, runs/signoff.csv and the hand-off views come
-from route-25 unless a line names another run. Route-25 has no tag. The
-flow on main changed after it at f35ffac, where the clock tree stage
-places rib repeaters differently (Known issues); no finished run of that
-flow exists yet, so every figure here is of 9cc891d's flow.
+from route-26 unless a line names another run. Route-26 has no tag. The
+flow at f35ffac is the flow on main; later commits change records and
+documents only.
 
 The block is not signed off against the statement of work (sections 5
-and 7), which also asks that the project's own checks pass. Four of
-them miss their limits. The clock figures stay in signoff/pending with
-route-25's figure and what limits them, so `make signoff` exits
-non-zero; the clock-pin transition is listed under Known issues.
+and 7), which also asks that the project's own checks pass. Three of
+them miss their limits. They stay in signoff/pending with route-26's
+figure and what limits them, so `make signoff` exits non-zero.
 
-| own check | limit | route-25 | listed figure |
+| own check | limit | route-26 | listed figure |
 |---|---|---|---|
-| clk skew (scripts/clock_skew.tcl) | 0.6 ns | 0.855 ns | at most 0.896 ns |
-| clk insertion delay (scripts/clock_skew.tcl) | 3.5 ns | 3.607 ns | at most 3.869 ns |
-| clock trunk wire under the double-width rule (scripts/trunk_rule.tcl) | 100% | 82.32% | at least 78.90% |
-| clock-pin transition, slow corner, both modes (scripts/clock_transition.tcl) | 0.5 ns | 2 pins over, worst clk_tap_182/A 0.5095 ns | Known issues |
+| clk skew (scripts/clock_skew.tcl) | 0.6 ns | 0.781 ns | at most 0.896 ns |
+| clk insertion delay (scripts/clock_skew.tcl) | 3.5 ns | 3.533 ns | at most 3.869 ns |
+| clock trunk wire under the double-width rule (scripts/trunk_rule.tcl) | 100% | 82.30% | at least 78.90% |
+| clock-pin transition, slow corner, both modes (scripts/clock_transition.tcl) | 0.5 ns | no pin over, worst clk_tap_80/A 0.4267 ns | met |
 
-ring_clk meets both clock limits (0.448 ns and 2.542 ns). The scan
+ring_clk meets both clock limits (0.467 ns and 2.502 ns). The scan
 shift simulation, the fifth own check, passes.
 
 The grade (constraints/grade.tcl) gives the SRAMs, which have a typical
@@ -47,32 +45,32 @@ layout has been signed off under the present one.
 
 ## Targets
 
-Bench figures are from the workload run of route-25's sign-off run.
+Bench figures are from the workload run of route-26's sign-off run.
 
-| target (statement of work, section 5) | limit | route-25 |
+| target (statement of work, section 5) | limit | route-26 |
 |---|---|---|
-| setup slack, func, slow corner | >= 0 ns | +0.066 ns |
-| hold slack, func and shift, every corner | >= 0 ns | +0.097 ns (fast corner, the worst of both modes and all corners), reset removal met |
-| setup slack, shift | >= 0 ns | +13.413 ns |
-| clock skew | <= 0.6 ns | clk 0.855 ns (missed), ring_clk 0.448 ns |
-| insertion delay | <= 3.5 ns | clk 3.607 ns (missed), ring_clk 2.542 ns |
+| setup slack, func, slow corner | >= 0 ns | +0.087 ns |
+| hold slack, func and shift, every corner | >= 0 ns | +0.098 ns (fast corner, the worst of both modes and all corners), reset removal met |
+| setup slack, shift | >= 0 ns | +13.421 ns |
+| clock skew | <= 0.6 ns | clk 0.781 ns (missed), ring_clk 0.467 ns |
+| insertion delay | <= 3.5 ns | clk 3.533 ns (missed), ring_clk 2.502 ns |
 | transition, data | 1.0 ns | no pin over |
 | capacitance | Liberty | no pin over |
-| transition, clock | 0.5 ns, sign-off 150 ps at typical | 132.9 ps at typical at most (sign-off); at the slow corner 2 pins over 0.5 ns in both modes, worst clk_tap_182/A 0.5095 ns (missed, see Known issues) |
-| clock trunks under the double-width rule | 100% | 82.32% of the trunk length (missed) |
+| transition, clock | 0.5 ns, sign-off 150 ps at typical | 129.9 ps at typical at most (sign-off); at the slow corner no pin over 0.5 ns in either mode, worst clk_tap_80/A 0.4267 ns (scripts/clock_transition.tcl) |
+| clock trunks under the double-width rule | 100% | 82.30% of the trunk length (missed) |
 | antenna | no violation | none |
 | cycles per range cell | <= 32 | 32 |
 | latency, last beat to last output | <= 48 cycles | 26 |
 | solve cycles per region | <= 6,144 | 3,621 |
 | utilization | 46% | 48.0% routed |
 | die area | the frozen outline, 6.7688 mm2 | 3283.02 x 2061.76 um, met |
-| static IR drop per rail | <= 3% | 0.50% |
+| static IR drop per rail | <= 3% | 0.51% |
 | DRC and LVS | clean | no DRC error, LVS clean |
 
 Skew is that of scripts/clock_skew.tcl over pairs of register, latch
 and macro clock pins joined by a data path, on sign-off's slow-corner
 parasitics. The worst gate-enable pair is reported beside it (clk
-1.169 ns at 6.036 ns of gating slack). The trunk share is
+1.132 ns at 4.135 ns of gating slack). The trunk share is
 that of scripts/trunk_rule.tcl (doc/trunk_rule.rst).
 
 ## Size
@@ -87,13 +85,13 @@ area (flow/synth.tcl), and gives 42,627 cells, 2,677 of them buffers and
 inverters. Placement repairs setup on placed wires, so only the paths
 that need it are sized up and buffered.
 
-Route-25's placed design holds 66,395 cells as sign-off counts them
+Route-26's placed design holds 66,430 cells as sign-off counts them
 (taps and fill left out). By scripts/cell_classes.tcl they are 42,273
-synthesized cells, 9,988 placement and repair buffers and other flow
-cells, 7,444 antenna diodes, 5,308 clock tree cells, 1,333 hold cells
-and 49 tie cells. Standard-cell area is 0.659 mm2, with 3.79 m of wire
-and 498,404 vias. Power on the workload is 154.5 mW, 108.2 mW of it in
-the SRAMs and 31.4 mW in the clock network. Nothing was padded or cut
+synthesized cells, 9,973 placement and repair buffers and other flow
+cells, 7,375 antenna diodes, 5,434 clock tree cells, 1,326 hold cells
+and 49 tie cells. Standard-cell area is 0.660 mm2, with 3.80 m of wire
+and 499,466 vias. Power on the workload is 155.3 mW, 108.2 mW of it in
+the SRAMs and 32.1 mW in the clock network. Nothing was padded or cut
 to meet the estimate.
 
 Four lanes are synthesized only (53,336 cells, `make synth-lanes4`). No
@@ -122,7 +120,7 @@ Closed:
   and final netlists (gatesim), coverage passes (98.6% of lines, 96.9%
   of branches) and every drawn mutant is caught (30 of 30, 20 of 20),
   with the bench's check that SOLVE_CYCLES reads 64 after power-on
-  (route-25's sign-off run).
+  (route-26's sign-off run).
 - Flow from synthesis to GDS, each stage a script with its database.
   Synthesis maps for area except the floating-point unit, placement
   repairs setup, scan is stitched by location, and the clock tree stage
@@ -156,7 +154,7 @@ Closed:
   reads negative setup or hold (flow/eco_extra.sh). A round moves only
   the cells that it adds or resizes, and taps and macros stay fixed
   (no tap moved in route-23's three rounds).
-- Route-25 passes every sign-off check: setup, hold and reset removal
+- Route-26 passes every sign-off check: setup, hold and reset removal
   in both modes at every corner, data and clock slew as sign-off holds
   them, capacitance, the die-area goal, equivalence, RTL match,
   structure, crossings, placement, grid, routing, antenna, power, IR
@@ -165,16 +163,16 @@ Closed:
   does not apply in a clone without the locked limits beside it, and the
   committed limits compare equal to the lock in the working checkout
   (`signoff run --only lock`, PASS).
-- Hand-off views from route-25 by `make views`: a Liberty model and a
+- Hand-off views from route-26 by `make views`: a Liberty model and a
   SPEF at each corner (each corner in a session of its own), the LEF
   abstract, the SDC of both modes, the GDS and the netlist with and
   without supply pins. `make views-check` reads them back and passed
   (the LEF matches the die and its 214 pins, both netlists match the
-  layout's 66,404 instances, every driven net of each SPEF is annotated,
+  layout's 66,439 instances, every driven net of each SPEF is annotated,
   and filt_valid's arc in each model is within 0.1 ps of the block timed
   the same way). The models carry no grade derates, which a parent
   applies (doc/integration.rst). Sign-off does not judge the views.
-- CI (`.ci/run`) from a clean clone of ddba3e4: "6 passed, 0 failed" in
+- CI (`.ci/run`) from a clean clone of f35ffac: "6 passed, 0 failed" in
   about 13 minutes at THREADS=4.
 - Scripts beside the flow, which the flow does not call, each seen to
   fail on a bad input: scripts/trunk_wire_diff.tcl (every ruled net's
@@ -188,17 +186,17 @@ Closed:
 Open (the own checks' rows of signoff/pending, and what sign-off does
 not judge):
 
-- clk skew 0.855 ns and insertion delay 3.607 ns against 0.6 ns and
-  3.5 ns. The latest sinks are set_bounds bits (3.607 ns), and the worst
-  pair launches at load_factor[17] (3.558 ns) and captures at
-  u_solver.operand_a[17] (2.703 ns). By the plan's clock tree budget the
+- clk skew 0.781 ns and insertion delay 3.533 ns against 0.6 ns and
+  3.5 ns. The latest sinks are cells_m1[11], bounds[24] and bounds[89]
+  (3.533 ns), and the worst pair launches at u_filter_bank.beat_tap[0]
+  (3.427 ns) and captures at u_filter_bank.u_ingest.count[0] (2.646 ns). By the plan's clock tree budget the
   grade's derates on five clkbuf_16 stages below any split take 0.35 to
   0.44 ns of the 0.6 ns, each stage takes 0.45 to 0.6 ns at the slow
   corner, and we see no tree that meets both limits with margin.
-- Trunk share 82.32% against 100%. The route stage leaves 86.98%; after
-  the ECO rounds 70% of the wire off the rule is the detailed router's
-  pin stubs of 5 to 20 um, most on the taps' nets (77.59% on the rule)
-  and on the nets of the balance's pads (18.56%). See doc/trunk_rule.rst.
+- Trunk share 82.30% against 100%. The route stage leaves 85.56%; after
+  the ECO rounds 67% of the wire off the rule is the detailed router's
+  pin stubs of 5 to 20 um, most on the taps' nets (78.55% on the rule)
+  and on the nets of the balance's pads (22.45%). See doc/trunk_rule.rst.
 - Releases 1.0 and 1.1 have not been signed off under the present
   grade. Their routed databases were not kept.
 - The run records of route-19b name commit 80c3e59, which is not in
@@ -238,38 +236,14 @@ not judge):
 
 ## Known issues
 
-These break the constraints' limits although sign-off passes, since
-sign-off holds clock pins to 150 ps at the typical corner and every pin
-to 1.0 ns at the slow one, but not clock paths to the SDC's 0.5 ns.
-scripts/clock_transition.tcl, run by `make signoff`, reads every clock
-pin at the slow corner on sign-off's parasitics in both modes against
-0.5 ns and names each pin over.
-
-| item | limit | figure | run |
-|---|---|---|---|
-| dfb:electrical:slew/func/ss_100C_1v60 | 0.5 ns on clock paths | 2 pins over, clk_tap_182/A 0.5095 ns, clk_tap_183/A 0.5094 ns | route-25 |
-| dfb:electrical:slew/shift/ss_100C_1v60 | 0.5 ns on clock paths | the same 2 pins and figures | route-25 |
-
-- Both pins are taps above the weight0 SRAM on clk_rib_6_10_far_net,
-  whose rib repeater stands below the macro (y 1,245 um) and whose taps
-  lie on both sides of it, so that their centre is within the macro's
-  height. Route-25's flow (9cc891d) placed a rib repeater round a macro
-  only where the rib's way crosses the macro edge to edge, and this
-  group's one repeater stood as any other's. The net is 1,355 um long on
-  route-25's route stage for 764 um between its pins, and 0.261 pF at
-  the slow corner. The flow on main gives such a group two rib
-  repeaters, one for the taps beyond the macro and one for the rest; no
-  finished run has been made with it.
-- On 4a3b475's flow the same check read four pins over in each mode
-  (clk_rib_5_7_far/A 0.6505 ns, clk_rib_5_4_far/A 0.5276 ns,
-  clk_rib_5_9_far/A 0.5235 ns, clk_rib_5_5_far/A 0.5010 ns; route-24b,
-  runs/route_24.rst): rib 5 runs over the scratch SRAM, and its nine rib
-  nets to taps beyond the macro were routed round the macro rows, 1,191
-  to 3,488 um long for 470 to 597 um between their pins and 89% to 97%
-  on met3 and met4 at the rule. The flow on main places such a rib net's
-  repeater halfway along the way round the macro (flow/cts.tcl); on
-  route-25 the longest rib 5 net was 1,307 um after the route stage, and
-  no rib 5 pin is over.
+- Sign-off holds clock pins to 150 ps at the typical corner and every
+  pin to 1.0 ns at the slow one, but not clock paths to the SDC's
+  0.5 ns. scripts/clock_transition.tcl, run by `make signoff`, reads
+  every clock pin at the slow corner on sign-off's parasitics in both
+  modes against 0.5 ns and names each pin over. On route-26 no pin is
+  over; the slowest are the taps of two rib 5 nets that go round the
+  scratch SRAM (clk_tap_80/A 0.4267 ns, on clk_rib_5_4_far_net), whose
+  global routes depend on the other nets in the band above that macro.
 - flow/clock_slew.tcl, which routed slow clock nets again after each ECO
   round, is out of the flow and runs at 251d832.
 - Other things the bench cannot show: the solver's extra reads of the
@@ -297,7 +271,7 @@ platform files at `$FLOW_HOME`.
 | `make xcheck` | the four-state check of the control outputs after reset |
 | `make gds` | scan, clock tree, global and detailed routing, fill and GDS |
 | `make eco` | the ECO stage on the filled database: extraction, three rounds of repair and routing of the changes (clock repeaters, clock balance, then no clock edits) with an RC connectivity check each, up to two more while the last reads negative slack, fill and GDS (ECO_SPEF may name sign-off's slow parasitics) |
-| `make signoff` | GDS, ECO, the whole sign-off run and the own checks (skew and insertion, trunk rule, scan shift); SIGNOFF_FLAGS=--record renews runs/signoff.csv |
+| `make signoff` | GDS, ECO, the whole sign-off run and the own checks (skew and insertion, trunk rule, clock-pin transition, scan shift); SIGNOFF_FLAGS=--record renews runs/signoff.csv |
 | `make cases` | rewrites tests/cases from the model |
 
 `build/` holds every result. THREADS (default 8) pins the thread count,
