@@ -51,7 +51,7 @@ route: longest 1,608 um, clk_rib_5_1_far_net; all rib nets 62,859 um):
 * the split with taps not yet legalized: 4 groups split, clk_rib_7_0 and
   clk_rib_10_0 (one tap each below the south macro row) and a
   clk_rib_7_6 tap above weight0 were not seen beyond their macro; stopped
-  after the clock tree stage;
+  during global route;
 * taps legalized, the repeaters beyond a macro in turn: 7 groups split;
   clk_rib_5_1_far_net, one tap 19 um above scratch and east of the rib,
   reached from the west side, 2,912 um round cov1, and
